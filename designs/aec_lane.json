@@ -44,7 +44,10 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=regs",
+      "+test=rounding"
     ],
     "instance": "dut.u_lane0"
   },

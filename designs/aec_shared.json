@@ -44,7 +44,9 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=malformed",
+      "+test=rounding"
     ],
     "instance": "dut.u_shared"
   },

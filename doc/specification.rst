@@ -958,6 +958,14 @@ Verification
      - a minimum-length core reset in channel 4 of a frame while the source carries on, a frame that loses
        channel 6 and a frame that loses channel 0. It checks ``ERRORS.SYNC``, ``STATUS.EARLY``, the zero fill,
        the early frame's missing adaptation and every later frame against the model.
+   * - ``test=rounding``
+     - four frames whose sums of products come to a few units from 2\ :sup:`22`, in the deviation filters of
+       bin 0 and the base filter of bin 2, so that a sum off by one unit moves a residual. The partitions'
+       benches run it, and the top's does not.
+
+The partitions are tested where they stand, in the top-level testbench. The lane's sign-off takes the workload,
+stalls (seed 1), regs and rounding runs, and the shared partition's the workload, malformed and rounding runs,
+because gate-level simulation repeats every run on the partition's netlists.
 
 In the back-to-back reads each request rises in the first ``reg_clk`` cycle after the previous ``csr_ack``
 falls. The reads alternate between ``DELTA``, ``MU``, ``ID`` and ``CTRL``, which hold known values that differ

@@ -268,6 +268,35 @@ def check_vectors():
     check("mustep vectors show the MU limit", shown == above and 0x8001 in [mustep[index].mu for index in shown],
           f"MU above 0x8000 in frames {above}, shown by the next frame in {shown}")
 
+    # The rounding vectors bring sums of products within a few units of 2**22, where a sum one unit off moves
+    # the residual: bin 0's deviation sums in frame 1, below it for DC (odd microphones) and above it for
+    # Nyquist (even microphones), and the real base sum of bin 2 in frame 3, below it.
+    def sums_before(frames, k):
+        canceller = EchoCanceller()
+        for frame in frames[:k]:
+            canceller.run_frame(frame.beats, frame.ctrl, frame.mu, frame.delta)
+        mic, _ = canceller.capture(frames[k].beats)
+        slots = (canceller.frame_index - np.arange(model.BASE_PARTS)) % model.SLOTS
+        x = canceller.history[:, slots].transpose(0, 2, 1, 3)
+        base = model.product(canceller.base, x, "normal").sum(axis=(1, 2))
+        deviation = model.product(canceller.deviation, x[:, np.newaxis, :, :model.DEV_PARTS], "normal").sum(axis=(2, 3))
+        error = (mic << 8) - (base[:, np.newaxis] >> 22) - (deviation >> 22)
+        return base - (1 << 22), deviation - (1 << 22), error
+
+    def steps(error, change):
+        return bool((((error + change) >> 8) != (error >> 8)).all())
+
+    rounding = gen_cases.rounding()
+    _, deviation, error = sums_before(rounding, 1)
+    dc, nyquist = deviation[0, 1::2, 0], deviation[1, 0::2, 0]
+    check("rounding vectors put the deviation estimates at a step of the residual",
+          (-64 <= dc).all() and (dc < 0).all() and (0 <= nyquist).all() and (nyquist < 32).all()
+          and steps(error[0, 1::2, 0], -1) and steps(error[1, 0::2, 0], 1),
+          f"DC sums less 2**22 {dc.tolist()}, Nyquist sums less 2**22 {nyquist.tolist()}")
+    base, _, error = sums_before(rounding, 3)
+    check("rounding vectors put the base estimate at a step of the residual",
+          -32 <= base[0, 2] < 0 and steps(error[0, :, 2], -1), f"real base sum of bin 2 less 2**22 {base[0, 2]}")
+
 
 # EGRESS
 

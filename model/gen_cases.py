@@ -197,12 +197,36 @@ def realign():
     return frames
 
 
+def rounding():
+    # Frame 0 adapts the deviation filters alone, in bin 0 only, from an error of 1 on the DC of every odd
+    # microphone and of 2 on the Nyquist of every even one. Frame 1 then brings each DC sum of products to 14
+    # below 2**22 and each Nyquist sum to 16 above it, so a sum off by a few units moves the residual. Frames
+    # 2 and 3 do the same for the base filter in bin 2, where an imaginary error on every microphone and then
+    # imaginary references bring the real base sum to 4 below 2**22.
+    deviation = dict(ctrl=0x2, mu=0x0100, delta=0x0001_0000)
+    base = dict(deviation, ctrl=0x1)
+    refs = np.zeros((4, 2, REFS, BINS), dtype=np.int64)
+    mics = np.zeros((4, 2, MICS, BINS), dtype=np.int64)
+    refs[0, :, 0, 0] = (64, 21)
+    refs[0, :, 1, 0] = (90, 70)
+    mics[0, 0, 1::2, 0] = 1
+    mics[0, 1, 0::2, 0] = 2
+    refs[1, :, 0, 0] = (521, 1301)
+    refs[1, :, 1, 0] = (557, 206)
+    refs[2, 0, :, 2] = (41, 50)
+    mics[2, 1, :, 2] = 1
+    refs[3, 1, :, 2] = (-1555, -123)
+    return [Frame(flatten(frame_packets(refs[k], mics[k]), range(10)), **(deviation if k < 2 else base))
+            for k in range(4)]
+
+
 CASE_BUILDERS = {
     "workload": workload,
     "malformed": malformed,
     "silence": silence,
     "mustep": mustep,
     "realign": realign,
+    "rounding": rounding,
 }
 
 

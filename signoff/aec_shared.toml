@@ -40,7 +40,12 @@ load_ff = 4.0
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
 
-# The partition is tested where it stands, inside the top's bench, which also holds the top's SRAM.
+# The partition is tested where it stands, inside the top's bench, which also holds the lanes' and the
+# top's SRAMs.
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.v"]
+
 [[macro]]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.v"]

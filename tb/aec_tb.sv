@@ -1796,6 +1796,12 @@ module aec_tb;
     register_expect(OWNER_MAIN, ADDR_STATUS, status, "STATUS after clearing ERRORS");
   endtask
 
+  // Estimates a few units from a multiple of 2**22, where the residual's floor shows every unit of the sum.
+  task automatic run_rounding();
+    quiet_streams();
+    play_frames(0, frame_count - 1, SEQUENTIAL);
+  endtask
+
   // Each reset alone in mid-traffic and both together, each followed by an access in its first cycle.
   task automatic run_reset_traffic();
     int beats;
@@ -1993,6 +1999,7 @@ module aec_tb;
       "regs": load_case("mustep");
       "fullrate": load_case("silence");
       "realign": load_case("realign");
+      "rounding": load_case("rounding");
       default: abort_run($sformatf("unknown test %s", test_name));
     endcase
     wait (!stopped);
@@ -2028,6 +2035,7 @@ module aec_tb;
       "reset_traffic": run_reset_traffic();
       "reset_cycles": run_reset_cycles();
       "realign": run_realign();
+      "rounding": run_rounding();
       default: ;
     endcase
 

@@ -21,6 +21,13 @@ PLUSARGS = [
     "+test=realign",
 ]
 
+# The partitions are tested inside the top's bench. Each takes the runs that catch its mutants, and no more,
+# because gatesim repeats every run on the partition's gate netlists.
+PARTITION_PLUSARGS = {
+    "aec_shared": ["+test=workload", "+test=malformed", "+test=rounding"],
+    "aec_lane": ["+test=workload", "+test=stalls +seed=1", "+test=regs", "+test=rounding"],
+}
+
 MODELS = ["sim/fakeram_256x128.v", "sim/fakeram7_128x64.v", "sim/fakeram7_256x32.v"]
 
 
@@ -43,14 +50,14 @@ def partition_files(name):
     return keep
 
 
-def bench(instance=None, files=None):
+def bench(instance=None, files=None, plusargs=PLUSARGS):
     entry = {
         "top": "aec_tb",
         "files": (files or []) + ["tb/aec_tb.sv"],
         "inc": [],
         "data": ["tests/cases"],
         "seconds": 40,
-        "plusargs": PLUSARGS if instance is None else ["+test=workload"],
+        "plusargs": plusargs,
     }
     if instance is not None:
         entry["instance"] = instance
@@ -93,7 +100,7 @@ def main():
         own = partition_files(name)
         rest = [f for f in rtl_files() if f not in own]
         outputs[name] = design(
-            name, own, bench(instance, rest), [core],
+            name, own, bench(instance, rest, PARTITION_PLUSARGS[name]), [core],
             {"port": "rst_n", "active": "low", "sync": True},
             {"config": f"designs/{name}/config.mk", "sdc": [f"constraints/{name}.sdc"]},
             ["fakeram_256x128"] + (["fakeram7_128x64"] if name == "aec_lane" else []),
