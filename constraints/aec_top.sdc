@@ -93,6 +93,15 @@ set_input_delay {*}$register_outside -max $scan_budget [get_ports {scan_in[15]}]
 set_input_delay {*}$register_outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$register_outside -max $scan_budget [get_ports {scan_out[15]}]
 set_output_delay {*}$register_outside -min 0 [get_ports {scan_out[15]}]
+if {$mode eq "func"} {
+  # With scan_en held at 0 every scan flop takes D. A scan_in port reaches only the SI pin of its
+  # chain's first flop, as the floorplan check's chain trace shows. Besides its checks under SE, each
+  # SDFH view gives SI a default setup check with no condition, so that check is cut here. Hold stays
+  # timed.
+  set_false_path -setup -from [get_ports scan_in*]
+  # A scan_out port is read only while shifting. Hold stays timed.
+  set_false_path -setup -to [get_ports scan_out*]
+}
 
 # ASYNCHRONOUS RESETS
 # rst_n and reg_rst_n are asserted with no relation to either clock. In functional mode each reaches

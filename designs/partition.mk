@@ -35,29 +35,15 @@ export PDN_TCL = $(PROJECT_HOME)/scripts/pdn.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_HOME)/scripts/scan_stitch.tcl
 export PLACE_DENSITY = 0.55
 
-# CLOCK TREE AND REPAIR
+# PARASITICS, REPAIR MARGIN AND LAYERS
+# Placement reads these too.
 # The tree is estimated and built on M5, whose resistance is well below the platform's clock wire.
 export LAYER_PARASITICS_FILE = $(PROJECT_HOME)/scripts/partition_rc.tcl
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
-export CTS_BUF_DISTANCE = 100
-export PRE_CTS_TCL = $(PROJECT_HOME)/scripts/cts_prepare.tcl
-export POST_CTS_TCL = $(PROJECT_HOME)/scripts/cts_finish.tcl
-
-# Both partitions are padded at the clk pin to one latency. The shared partition's own tree came to
-# 359 ps at SS, over the plan's 280, so the lane is padded to that and the shared one is not padded.
-export CLOCK_LATENCY_PS = 359
-export SRAM_CLOCK_LEAD_PS = 30
-
-# The tree step's own repair would time the ports against the ideal clock, so repair runs in
-# POST_CTS_TCL once the SDC has been read again on the built tree. The flow unsets SDC_FILE by then.
-export SKIP_CTS_REPAIR_TIMING = 1
-export PARTITION_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
-
-# ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_HOME)/scripts/route_grt_report.tcl
 
-# FINISHING
-export POST_FINAL_REPORT_TCL = $(PROJECT_HOME)/scripts/route_final_report.tcl
+# BACK END
+# The clock tree, routing and finishing settings stand in a file of their own, which the clock tree
+# stage's stamp reads, so a change there never sends a partition back through synthesis.
+include $(PROJECT_HOME)/designs/partition_backend.mk

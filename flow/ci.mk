@@ -41,4 +41,5 @@ ci-floorplan: ci-flow-shared
 ci-early: ci-flow-shared ci-synth-lane ci-synth-top
 	signoff run signoff/aec_lane.toml --early $(BUILD)/aec_lane/results/1_2_yosys.v
 	signoff run signoff/aec_shared.toml --early $(BUILD)/aec_shared/results/3_3_place_gp.odb
-	signoff run signoff/aec_top.toml --early $(BUILD)/aec_top/results/1_2_yosys.v
+	signoff run signoff/aec_top.toml --early $(BUILD)/aec_top/results/1_2_yosys.v \
+	  -D lane_views=$(BUILD)/aec_top/views -D shared_views=$(BUILD)/aec_top/views

@@ -8,7 +8,7 @@ BACKEND_SCRIPTS = scripts/partition_rc.tcl scripts/partition_reports.tcl
 # STAGE STAMPS
 $(BUILD)/%/stamps/cts: FORCE
 	@test -f $(BUILD)/$*/results/3_place.odb || $(MAKE) --no-print-directory place-$*
-	$(call write_stamp,$@,$(BUILD)/$*/results/3_place.odb designs/partition.mk designs/$*/config.mk \
+	$(call write_stamp,$@,$(BUILD)/$*/results/3_place.odb designs/partition.mk designs/partition_backend.mk designs/$*/config.mk \
 	  constraints/$*.sdc $(BACKEND_SCRIPTS) scripts/cts_prepare.tcl scripts/cts_finish.tcl)
 
 $(BUILD)/%/stamps/grt: $(BUILD)/%/results/4_cts.odb FORCE
@@ -21,7 +21,7 @@ $(BUILD)/%/stamps/final: $(BUILD)/%/results/5_route.odb FORCE
 	$(call write_stamp,$@,$< scripts/route_final_report.tcl)
 
 $(BUILD)/%/stamps/abstract: $(BUILD)/%/results/6_final.odb FORCE
-	$(call write_stamp,$@,$< constraints/$*.sdc scripts/abstract.tcl)
+	$(call write_stamp,$@,$< constraints/$*.sdc scripts/abstract.tcl designs/partition_backend.mk)
 
 # STAGES
 $(BUILD)/%/results/4_cts.odb: $(BUILD)/%/stamps/cts
@@ -49,6 +49,8 @@ $(BUILD)/$(1)/results/$(1).lef: $(BUILD)/$(1)/stamps/abstract
 	  CORNERS=slow VIEW_CORNER=slow
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_fast \
 	  CORNERS=fast VIEW_CORNER=fast
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_typ \
+	  CORNERS=typ VIEW_CORNER=typ
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call abstract_rule,$(partition))))
 

@@ -85,10 +85,11 @@ proc net_driver {net} {
 
 # PIN BUFFER
 # The tree's root stands at the middle of its sinks, and the SDC's BUFx2 at the clk pin would drive
-# the whole way there (70 ps in the shared partition). A BUFx12f at the pin drives it instead.
+# the whole way there (70 ps in the shared partition). A CLOCK_PIN_BUFFER (BUFx12f) at the pin drives
+# it instead.
 set clock_net [$block findNet clk]
 lassign [pin_centre [lindex [$clock_net getBTerms] 0]] port_x port_y
-set pin_buffer [new_buffer BUFx12f_ASAP7_75t_L clock_pin_buffer $port_x $port_y]
+set pin_buffer [new_buffer $::env(CLOCK_PIN_BUFFER) clock_pin_buffer $port_x $port_y]
 set pin_net [odb::dbNet_create $block clock_pin_net]
 $pin_net setSigType CLOCK
 foreach iterm [$clock_net getITerms] {

@@ -1,7 +1,10 @@
 # CLOCK GATES
 # The RTL's gates are ICGx1, which take 90 ps at SS to drive the root of their branch. They are
-# upsized to ICGx4, the same function, before the tree is built on them.
-set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+# swapped for CLOCK_GATE_CELL (ICGx4, the same function) before the tree is built on them.
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+if {$gate_master eq "NULL"} {
+  error "no clock gate cell $::env(CLOCK_GATE_CELL)"
+}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     $inst swapMaster $gate_master

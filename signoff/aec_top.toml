@@ -1,6 +1,12 @@
 include = "signoff/aec_top.limits.toml"
 design = "designs/aec_top.json"
 
+# The partitions' views. CI's early check, which runs before any partition is laid out, points both at
+# the outline views of build/aec_top/views.
+[vars]
+lane_views = "build/aec_lane/results"
+shared_views = "build/aec_shared/results"
+
 [files]
 synth = "build/aec_top/results/1_2_yosys.v"
 odb = "build/aec_top/results/6_final.odb"
@@ -57,16 +63,19 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 2.0]
 
-# Hardened partitions, as abstracts of their placed layouts (or outline views before they have one)
+# HARDENED PARTITIONS
+# Their own flow's abstracts of the routed layouts, with a timing view per corner
 [[macro]]
 name = "aec_lane"
-lef = "build/aec_top/views/aec_lane.lef"
-lib = { slow = "build/aec_top/views/aec_lane_slow.lib", typical = "build/aec_top/views/aec_lane_typ.lib", fast = "build/aec_top/views/aec_lane_fast.lib" }
+lef = "$lane_views/aec_lane.lef"
+lib = { slow = "$lane_views/aec_lane_slow.lib", typical = "$lane_views/aec_lane_typ.lib", fast = "$lane_views/aec_lane_fast.lib" }
+gds = "build/aec_lane/results/6_final.gds"
 
 [[macro]]
 name = "aec_shared"
-lef = "build/aec_top/views/aec_shared.lef"
-lib = { slow = "build/aec_top/views/aec_shared_slow.lib", typical = "build/aec_top/views/aec_shared_typ.lib", fast = "build/aec_top/views/aec_shared_fast.lib" }
+lef = "$shared_views/aec_shared.lef"
+lib = { slow = "$shared_views/aec_shared_slow.lib", typical = "$shared_views/aec_shared_typ.lib", fast = "$shared_views/aec_shared_fast.lib" }
+gds = "build/aec_shared/results/6_final.gds"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

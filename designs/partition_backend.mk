@@ -1,0 +1,30 @@
+# PARTITION BACK END SETTINGS
+# Read by designs/partition.mk, hashed from the clock tree stage on (flow/partition_backend.mk).
+
+# CLOCK TREE AND REPAIR
+# SLVT buffers and gates: with LVT ones the shared partition's tree came to 359 ps at SS.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
+export CLOCK_PIN_BUFFER = BUFx12f_ASAP7_75t_SL
+export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(PROJECT_HOME)/scripts/cts_prepare.tcl
+export POST_CTS_TCL = $(PROJECT_HOME)/scripts/cts_finish.tcl
+
+# Both partitions are padded at the clk pin to one latency. The shared partition's own tree comes
+# to 287 ps at SS once its SRAMs are hung, so the lane is padded to 288 and the shared one is not
+# padded.
+export CLOCK_LATENCY_PS = 288
+export SRAM_CLOCK_LEAD_PS = 30
+
+# The tree step's own repair would time the ports against the ideal clock, so repair runs in
+# POST_CTS_TCL once the SDC has been read again on the built tree. The flow unsets SDC_FILE by then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PARTITION_SDC = $(SDC_FILE)
+
+# ROUTING
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_HOME)/scripts/route_grt_report.tcl
+
+# FINISHING
+# The typical view serves the top's power analysis, which sign-off runs at TT.
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export POST_FINAL_REPORT_TCL = $(PROJECT_HOME)/scripts/route_final_report.tcl
