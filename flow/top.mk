@@ -26,17 +26,26 @@ orfs_top = $(call orfs,aec_top) $(TOP_VIEW_ARGS) $(TOP_RTL_ARG) $(TOP_GDS_ARGS)
 # The views follow the partitions' outlines, not the rest of their settings. They are drawn afresh
 # whenever the RTL changes, and a view replaces the old one only where it differs, so that an
 # unchanged view does not send the top back through synthesis.
+# The views' clock latency is the partitions' own tree target, which the top's leaf trees also meet.
+PARTITION_CLOCK_LATENCY = $(shell sed -n 's/^export CLOCK_LATENCY_PS *= *//p' designs/partition_backend.mk)
 $(TOP_BUILD)/stamps/views: FORCE
 	@mkdir -p $(dir $@)
+	@test -n '$(PARTITION_CLOCK_LATENCY)' || { echo "no CLOCK_LATENCY_PS in designs/partition_backend.mk"; exit 1; }
 	@echo '$(call partition_outline,aec_lane) $(call partition_outline,aec_shared)' > $(TOP_BUILD)/stamps/outlines.new
 	@cmp -s $(TOP_BUILD)/stamps/outlines.new $(TOP_BUILD)/stamps/outlines \
 	  && rm $(TOP_BUILD)/stamps/outlines.new || mv $(TOP_BUILD)/stamps/outlines.new $(TOP_BUILD)/stamps/outlines
-	$(call write_stamp,$@,scripts/top/partition_views.py $(PARTITION_RTL) $(TOP_BUILD)/stamps/outlines)
+	@echo '$(PARTITION_CLOCK_LATENCY)' > $(TOP_BUILD)/stamps/clock_latency.new
+	@cmp -s $(TOP_BUILD)/stamps/clock_latency.new $(TOP_BUILD)/stamps/clock_latency \
+	  && rm $(TOP_BUILD)/stamps/clock_latency.new \
+	  || mv $(TOP_BUILD)/stamps/clock_latency.new $(TOP_BUILD)/stamps/clock_latency
+	$(call write_stamp,$@,scripts/top/partition_views.py $(PARTITION_RTL) $(TOP_BUILD)/stamps/outlines \
+	  $(TOP_BUILD)/stamps/clock_latency)
 
 $(TOP_BUILD)/views/aec_lane.lef: $(TOP_BUILD)/stamps/views
 	rm -rf $(TOP_BUILD)/views.new
 	python3 scripts/top/partition_views.py --out $(TOP_BUILD)/views.new \
 	  --lane-size $(call partition_outline,aec_lane) --shared-size $(call partition_outline,aec_shared) \
+	  --clock-latency $(PARTITION_CLOCK_LATENCY) \
 	  $(addprefix --liberty ,$(KIT_CELL_LIBS)) $(PARTITION_RTL)
 	@mkdir -p $(TOP_BUILD)/views
 	@for view in $(TOP_BUILD)/views.new/*; do \
@@ -49,12 +58,14 @@ $(TOP_BUILD)/stamps/synth: FORCE
 	$(call write_stamp,$@,$(TOP_BUILD)/results/1_1_yosys_canonicalize.rtlil designs/aec_top/config.mk)
 
 $(TOP_BUILD)/stamps/floorplan: $(TOP_BUILD)/stamps/synth $(TOP_BUILD)/views/aec_lane.lef FORCE
-	$(call write_stamp,$@,$< $(TOP_VIEW_FILES) constraints/aec_top.sdc scripts/top/floorplan.tcl \
-	  scripts/top/pins.tcl scripts/top/pdn.tcl scripts/top/floorplan_post.tcl scripts/scan_swap.tcl)
+	$(call write_stamp,$@,$< $(TOP_VIEW_FILES) $(TOP_BUILD)/stamps/clock_latency constraints/aec_top.sdc \
+	  scripts/top/floorplan.tcl scripts/top/pins.tcl scripts/top/pdn.tcl scripts/top/floorplan_post.tcl \
+	  scripts/scan_swap.tcl)
 
 $(TOP_BUILD)/stamps/global_place: $(TOP_BUILD)/stamps/floorplan FORCE
 	$(call write_stamp,$@,$< scripts/top/pins.tcl scripts/top/global_place_post.tcl \
-	  scripts/top/release_guides.tcl scripts/top/scan_stitch.tcl scripts/top/place_repair.tcl)
+	  scripts/top/release_guides.tcl scripts/top/read_path.tcl scripts/top/scan_stitch.tcl \
+	  scripts/top/place_repair.tcl)
 
 $(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/stamps/global_place FORCE
 	$(call write_stamp,$@,$< scripts/top/htree.tcl scripts/top/clock_common.tcl scripts/top/cts_post.tcl)

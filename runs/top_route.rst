@@ -225,6 +225,137 @@ error tree's cells in order of their connections instead of their old x, and mus
 the tree out of the columns under the clock root. ``5_1_grt.odb`` in the build is still the global route
 from before this change, and the detailed route below ran on it.
 
+East end, second pass
+=====================
+
+We read the placement of the first global route (``5_1_grt.odb`` from before the gather) again,
+with the cell locations of both units, the region box and the partitions' pins.
+
+* The error tree's region ran to x = 315.2 um, 4 um short of the strip's end. The east lanes'
+  ``err_data`` pins stand at x = 331.2 um, and the shared partition's ``avg_data`` pins run along its
+  south edge from x = 261 to 316 um, so the tree was pulled east and its registers met the region's
+  edge. Of its 691 registers, 393 lay between x = 300 and 320 um.
+* Its logic had nowhere to go but the corner. 1,026 of the 4,533 cells that feed its registers lay in
+  the foot of the east channel within the strip's height, and another 1,252 in the channel up to
+  y = 120 um. In the strip east of x = 310 um and the channel below y = 60 um there were about 3,300
+  cells in all, where every wire below M6 between the strip and the east side turns.
+* The read multiplexer is an AND-OR tree per bit. 351 of its gates join a word of a west lane with
+  one of an east lane. A gate whose inputs come from both vertical channels and whose output goes to
+  the strip has its best place inside the shared partition, and global placement had put these in the
+  west channel (x = 142 to 149 um, beside the ``epow`` pins of lanes 0 and 2), so each east word
+  crossed the die there and came back down.
+
+Placement changes
+-----------------
+
+``scripts/top/read_path.tcl`` now runs after global placement, before the scan stitch. It walks the
+fan-in of each ``u_csr.read_data`` register and moves every gate that takes words from both sides
+onto the register, in the strip, for legalisation to spread. The gates that serve one lane stay by
+its pins. On the old placement it finds the 351 gates.
+
+For the error tree we stopped the region one channel width short of the strip's end (x = 307.2 um)
+and put a soft blockage over the last 12 um of the strip and over the east channel's foot up to
+12 um below lane 3's clock pin (y = 64.3 um). Global placement diverged in all three runs with that
+floorplan (``3_3_place_gp.log`` in our build). Each time the top level's overflow ran away about 40
+iterations after the region had finished, and the placer did not catch it::
+
+  [INFO GPL-1016] Region 'strip_logic' placement finished at iteration 729
+        760 |   0.2156 |  4.293227e+05 |   +2.06% |  5.02e-06 |
+        780 |   0.7681 |  1.521622e+06 | +211.28% |  1.02e-05 |
+       1560 |   0.9235 |  9.043319e+06 |   -1.07% |  7.08e+06 |
+
+=================================================  =================  ============================
+global placement                                   region finished    overflow, runaway
+=================================================  =================  ============================
+stock settings                                     iteration 542      0.24 to 0.86 (570 to 600)
+no buffers kept from the timing-driven repair      iteration 543      0.24 to 0.85 (570 to 600)
+one timing-driven round, at an overflow of 0.64    iteration 729      0.22 to 0.86 (760 to 790)
+=================================================  =================  ============================
+
+The earlier runs with the region to x = 315.2 um diverged at the same point and were reverted by the
+placer (``GPL-0324``, ``GPL-0999``), so the fault lies with the region and not with the blockage
+alone. Neither setting cured it, so both were taken out again, and so were the blockage and the
+shorter region. The floorplan is as before.
+
+SLVT clock tree
+---------------
+
+The H-tree, tap, matching and padding buffers are now the SLVT cells of the partitions' trees
+(``BUFx16f_ASAP7_75t_SL``, ``BUFx12f_ASAP7_75t_SL``, ``BUFx4_ASAP7_75t_SL``), and the tree builder
+gets ``-buf_list BUFx12f_ASAP7_75t_SL`` for the leaf trees. The leaf target, the planned ideal
+latency of the floorplan and the views' clock latency are all read from ``CLOCK_LATENCY_PS`` in
+``designs/partition_backend.mk``, which stood at 312 ps for this run and at 288 ps since. A change
+there redraws the views and reruns the top from the floorplan. Tap arrivals from
+``clock_taps.rpt`` of the clock tree step in our build (placement parasitics, clock wires as M5)::
+
+  htree: 3 matching buffers (BUFx2_ASAP7_75t_SL, BUFx12f_ASAP7_75t_SL, BUFx6f_ASAP7_75t_SL), shared tap -1.0 ps from the lane taps
+
+==============  ============  ============  ============  ============
+tap             SS before     SS now        FF before     FF now
+==============  ============  ============  ============  ============
+root input      24.9          25.2          10.1          10.4
+``u_lane0``     237.0         206.4         137.4         128.3
+``u_lane2``     237.0         206.4         137.4         128.4
+``u_lane1``     234.3         203.9         135.3         126.3
+``u_lane3``     234.3         203.9         135.3         126.3
+``u_shared``    236.7         204.2         120.1         108.0
+spread          2.8           2.5           17.3          20.4
+==============  ============  ============  ============  ============
+
+Root to taps is now 181 ps at SS and the taps arrive at 206 ps, under the plan's 220 but still 21 ps
+over its 160 for the root to the taps. The shared tap is 20 ps early at FF, 3 ps more than before.
+
+Each leaf group came within 2 ps of the 312 ps target with 8 or 9 padding buffers::
+
+  clock: west     969 flops   9 padding buffers, tap to registers  313.5 ps (range 299.2 to 340.4)
+  clock: east    1308 flops   8 padding buffers, tap to registers  311.9 ps (range 285.1 to 338.1)
+  clock: strip   1344 flops   9 padding buffers, tap to registers  311.9 ps (range 294.7 to 320.6)
+  clock: SRAM on its own branch of 5 buffers, 31.4 ps ahead of the strip's registers
+
+Global route with the read path moved
+-------------------------------------
+
+With the floorplan as before, the read path script and the SLVT tree, the placer again diverged after
+the region and this time reverted (``[WARNING GPL-0999] Revert to iter:  829 overflow: 0.168``). The
+script moved 347 gates. Placement met setup after its repair (+0.06 ps), with the read registers as
+the last endpoints, and the clock tree step ended at -17.7 ps on ``u_csr.read_data[21]`` and +10.0 ps
+of hold. Global routing converged in 19 extra rounds (``5_1_grt.log`` in our build)::
+
+  Total          7550902        840108           11.13%             0 /  0 /  0
+  [INFO GRT-0303] Global routing runtime = 00:08:56
+
+Of the 31 congested gcells in round 15, 21 lay between x = 140 and 160 um, by the SRAM and its gap, and
+8 in the strip's east end. Slack on the global routes, before the step's own repair, was far from the
+goal, and every worst endpoint is an error register::
+
+  [INFO RSZ-0094] Found 880 endpoints with setup violations.
+         0* | ... | -665.309 |   -15902.9 |  -107884.3 |    880 | u_errsum.error_q\[170\]$_DFFE_PP_
+       173* | ... | -440.467 |   -15273.2 |   -93643.7 |    880 | u_errsum.error_q\[48\]$_DFFE_PP_/
+
+We stopped the repair after 173 passes at -440 ps, so there is no repaired global route and no
+``stage-timing-aec_top`` figure for this run. Whether the read path is still among the misses is not
+known. The error tree's placement is unchanged and remains the main miss.
+
+====================================  ========  ========  ==========  =========
+global route                          overflow  WNS (ps)  violations  hold (ps)
+====================================  ========  ========  ==========  =========
+before, after the step's repair       0         -307.2    \-          -8.2
+read path moved, before repair        0         -665.3    880         \-
+read path moved, repair stopped       0         -440.5    880         \-
+====================================  ========  ========  ==========  =========
+
+Open
+----
+
+* The error tree. The keep-out in the east corner is the change we would make, but the placer must
+  first converge with the strip region in place. The divergence follows the region's end in every run
+  so far, so a guide that needs no region (registers placed firm before global placement and freed
+  after it) is the next thing to try.
+* ``scripts/top/read_path.tcl`` has not been judged at global route. At the clock tree step the read
+  registers were the worst endpoints (-17.7 ps, against -3.1 ps before). Removing its line in
+  ``scripts/top/global_place_post.tcl`` takes it out of the flow.
+* The taps and leaf latencies above are from placement parasitics only.
+
 Detailed route and GDS
 ======================
 

@@ -79,16 +79,24 @@ export PLACE_DENSITY = 0.60
 
 # CLOCK TREE AND REPAIR
 # The H-tree to the partitions' clock pins is built by our own script before the tree builder, which
-# then gets only the nets of the top's own register groups and reg_clk. The leaf latencies are padded
-# and the SRAM given a branch of its own afterwards, and timing is repaired once the constraints are
-# read again with the tree in place.
+# then gets only the nets of the top's own register groups and reg_clk, and builds them from the
+# partitions' SLVT buffer. The leaf latencies are padded and the SRAM given a branch of its own
+# afterwards, and timing is repaired once the constraints are read again with the tree in place.
 export PRE_CTS_TCL = $(PROJECT_HOME)/scripts/top/htree.tcl
-export CTS_ARGS = -clk_nets {clk_leaf_west clk_leaf_east clk_leaf_strip reg_clk} -sink_clustering_enable \
-  -repair_clock_nets
+export CTS_ARGS = -clk_nets {clk_leaf_west clk_leaf_east clk_leaf_strip reg_clk} \
+  -buf_list BUFx12f_ASAP7_75t_SL -sink_clustering_enable -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_HOME)/scripts/top/cts_post.tcl
 export TOP_SDC = $(PROJECT_HOME)/constraints/aec_top.sdc
 export HOLD_SLACK_MARGIN = 10
+# The leaf trees are padded to the partitions' own tree latency at SS, and the SRAM is clocked ahead
+# of the strip's registers by the same lead as the partitions' SRAMs.
+export PARTITION_CLOCK_LATENCY_PS := $(shell sed -n 's/^export CLOCK_LATENCY_PS *= *//p' \
+  $(PROJECT_HOME)/designs/partition_backend.mk)
+ifeq ($(PARTITION_CLOCK_LATENCY_PS),)
+$(error no CLOCK_LATENCY_PS in designs/partition_backend.mk)
+endif
+export SRAM_CLOCK_LEAD_PS = 30
 
 # ROUTING
 # Top signals may cross the partitions on M6 and M7. M8 and M9 carry only the supply mesh.

@@ -1,8 +1,11 @@
-set ::htree_buffer BUFx16f_ASAP7_75t_L
-set ::tap_buffer BUFx12f_ASAP7_75t_L
-set ::match_buffer BUFx4_ASAP7_75t_L
-set ::trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
-  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# BUFFERS
+# Every clock buffer at the top is SLVT, as in the partitions' trees, so that the top's part of each
+# path from the clk port tracks theirs between the corners.
+set ::htree_buffer BUFx16f_ASAP7_75t_SL
+set ::tap_buffer BUFx12f_ASAP7_75t_SL
+set ::match_buffer BUFx4_ASAP7_75t_SL
+set ::trim_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL
+  BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 
 proc microns {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]

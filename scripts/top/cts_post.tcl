@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] clock_common.tcl]
 
 set block [ord::get_db_block]
-set leaf_latency 280.0
+set leaf_latency $::env(PARTITION_CLOCK_LATENCY_PS)
 
 # The register clock pins below a net, through the tree's buffers and inverters.
 proc tree_sinks {net} {
@@ -84,7 +84,7 @@ set lines {}
 foreach side {west east strip} {
   set sinks [tree_sinks [$block findNet clk_leaf_$side]]
   set best {}
-  for {set length 0} {$length <= 16} {incr length} {
+  for {set length 0} {$length <= 32} {incr length} {
     build_padding $side $length
     update_timing
     set latency [expr {[mean_late $sinks] - [tap_mean]}]
@@ -125,7 +125,7 @@ foreach side {west east strip} {
 # tree, so it gets a branch of its own from the strip node: a chain of buffers along the strip to
 # its pin, whose length and first size put its clock 30 ps ahead of the strip's registers. Its
 # inputs then need less hold padding, as the SRAMs' clock plan has it.
-set sram_lead 30.0
+set sram_lead $::env(SRAM_CLOCK_LEAD_PS)
 lassign $::clock_sram_pin sram_name sram_term
 set sram_pin [[$block findInst $sram_name] findITerm $sram_term]
 set sram_label "$sram_name/$sram_term"

@@ -9,9 +9,9 @@ import tempfile
 
 PERIOD_PS = 889.0
 INSIDE_SHARE = 0.3            # of the period, the partition's own part of a port path
-# The partitions' common internal clock latency from the clock pin, 280 ps at SS. The typical and fast
-# figures scale it by the kit's buffer delays at those corners (0.72 and 0.57 of SS).
-INSIDE_LATENCY = {"slow": 280.0, "typ": 200.0, "fast": 160.0}
+# The partitions' internal clock latency from the clock pin is given at SS. The typical and fast
+# figures scale it by the kit's buffer delays at those corners.
+LATENCY_SCALE = {"slow": 1.0, "typ": 0.72, "fast": 0.57}
 PIN_DEPTH = 0.192             # um into the block
 PIN_WIDTH = 0.024             # um, the minimum width on M4 and M5
 TRACK_OFFSET = 0.012          # M4 rows and M5 columns
@@ -188,14 +188,14 @@ def write_lef(path, name, ports, placed, width, height):
         handle.write("\n".join(lines))
 
 
-def write_liberty(path, name, ports, width, height, corner):
+def write_liberty(path, name, ports, width, height, corner, slow_latency):
     inside = INSIDE_SHARE * PERIOD_PS
     # At the slow corner a port costs the partition's whole inside share. At the fast corner an
     # output leaves as early as a flop's clock-to-Q and an input asks no setup beyond its flop's.
     # The typical view lies midway.
     # Both count from the partition's registers, whose clock arrives the internal latency after the
     # pin, so an input's setup can be negative and its hold is that latency.
-    latency = INSIDE_LATENCY[corner]
+    latency = slow_latency * LATENCY_SCALE[corner]
     clock_to_output = latency + {"slow": inside, "typ": (inside + 40.0) / 2, "fast": 40.0}[corner]
     setup = {"slow": inside, "typ": (inside + 20.0) / 2, "fast": 20.0}[corner] - latency
     hold = latency
@@ -256,10 +256,14 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--lane-size", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--shared-size", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--clock-latency", type=float, required=True, metavar="PS",
+                        help="partitions' internal clock latency at SS")
     parser.add_argument("--liberty", action="append", default=[])
     parser.add_argument("rtl", nargs="+")
     arguments = parser.parse_args()
 
+    if arguments.clock_latency <= 0:
+        fail(f"clock latency of {arguments.clock_latency} ps is not positive")
     for path in arguments.rtl + arguments.liberty:
         if not os.path.isfile(path):
             fail(f"missing file {path}")
@@ -274,7 +278,7 @@ def main():
         write_lef(os.path.join(arguments.out, f"{name}.lef"), name, ports[name], placed, width, height)
         for corner in ("slow", "typ", "fast"):
             write_liberty(os.path.join(arguments.out, f"{name}_{corner}.lib"), name, ports[name],
-                          width, height, corner)
+                          width, height, corner, arguments.clock_latency)
         print(f"{name}: {width} x {height} um, {len(placed)} signal pins")
 
 
