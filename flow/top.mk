@@ -202,3 +202,14 @@ image-aec_top: $(TOP_BUILD)/results/3_place.odb
 routed-image-aec_top: $(TOP_BUILD)/results/6_final.odb
 	QT_QPA_PLATFORM=offscreen $(orfs_top) run RUN_SCRIPT=$(CURDIR)/scripts/top/layout_image.tcl \
 	  RUN_LOG_NAME_STEM=6_final_image IMAGE_STAGE=6_final IMAGE_FILE=$(CURDIR)/runs/aec_top_routed.png
+
+# SIGN-OFF FEED POINTS
+# signoff/aec_top.power.toml is committed and drawn from the floorplan. The check target fails when
+# the floorplan's straps no longer match it.
+.PHONY: power-sources-aec_top check-power-sources-aec_top
+power-sources-aec_top: $(TOP_BUILD)/results/2_floorplan.odb
+	openroad -python -exit scripts/top/power_sources.py $< signoff/aec_top.power.toml
+
+check-power-sources-aec_top: $(TOP_BUILD)/results/2_floorplan.odb
+	openroad -python -exit scripts/top/power_sources.py $< $(TOP_BUILD)/power_sources.toml
+	cmp signoff/aec_top.power.toml $(TOP_BUILD)/power_sources.toml

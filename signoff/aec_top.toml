@@ -1,4 +1,4 @@
-include = "signoff/aec_top.limits.toml"
+include = ["signoff/aec_top.limits.toml", "signoff/aec_top.power.toml"]
 design = "designs/aec_top.json"
 
 # The partitions' views. CI's early check, which runs before any partition is laid out, points both at
