@@ -4,6 +4,7 @@
 # the partition back through synthesis and placement. make place-NAME rebuilds it when its own
 # inputs change.
 BACKEND_SCRIPTS = scripts/partition_rc.tcl scripts/partition_reports.tcl
+include designs/partition_eco.mk
 
 # STAGE STAMPS
 $(BUILD)/%/stamps/cts: FORCE
@@ -16,6 +17,9 @@ $(BUILD)/%/stamps/grt: $(BUILD)/%/results/4_cts.odb FORCE
 
 $(BUILD)/%/stamps/route: $(BUILD)/%/results/5_1_grt.odb FORCE
 	$(call write_stamp,$@,$<)
+
+$(BUILD)/%/stamps/eco: $(BUILD)/%/results/5_3_fillcell.odb FORCE
+	$(call write_stamp,$@,$< designs/partition_eco.mk $(BACKEND_SCRIPTS) scripts/eco.tcl)
 
 $(BUILD)/%/stamps/final: $(BUILD)/%/results/5_route.odb FORCE
 	$(call write_stamp,$@,$< scripts/route_final_report.tcl)
@@ -32,14 +36,41 @@ $(BUILD)/%/results/4_cts.odb: $(BUILD)/%/stamps/cts
 $(BUILD)/%/results/5_1_grt.odb: $(BUILD)/%/stamps/grt
 	$(call orfs,$*) do-5_1_grt
 
-$(BUILD)/%/results/5_route.odb: $(BUILD)/%/stamps/route
-	$(call orfs,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(BUILD)/%/results/5_3_fillcell.odb: $(BUILD)/%/stamps/route
+	$(call orfs,$*) do-5_2_route do-5_3_fillcell
+
+# Hold, slew and setup repair on the routed database's own extraction. The final stage reads
+# 5_route.odb, which is the repaired database.
+$(BUILD)/%/results/5_route.odb: $(BUILD)/%/stamps/eco
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(BUILD)/$*/results/5_4_eco.odb $@
+	$(call orfs,$*) do-5_route.sdc
 
 $(BUILD)/%/results/6_final.odb: $(BUILD)/%/stamps/final
 	$(call orfs,$*) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 $(BUILD)/%/results/6_final.gds: $(BUILD)/%/results/6_final.odb
 	$(call orfs,$*) do-gds
+
+# ECO BAD INPUTS
+# Each case under tests/cases/eco_* runs the ECO on the lane's routed database with its args and
+# must stop with the message in its expect file. It writes into a folder of its own, so the lane's
+# results are left alone.
+ECO_CASES = $(notdir $(wildcard tests/cases/eco_*))
+.PHONY: test-eco $(addprefix eco-case-,$(ECO_CASES))
+test-eco: $(addprefix eco-case-,$(ECO_CASES))
+$(addprefix eco-case-,$(ECO_CASES)): eco-case-%: $(BUILD)/aec_lane/results/5_3_fillcell.odb
+	rm -rf $(BUILD)/eco_cases/$*
+	mkdir -p $(BUILD)/eco_cases/$*/results
+	ln -s $(abspath $<) $(abspath $(BUILD))/aec_lane/results/5_1_grt.sdc $(BUILD)/eco_cases/$*/results/
+	if $(call orfs,aec_lane) run RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
+	    RESULTS_DIR=$(abspath $(BUILD))/eco_cases/$*/results LOG_DIR=$(abspath $(BUILD))/eco_cases/$* \
+	    REPORTS_DIR=$(abspath $(BUILD))/eco_cases/$* OBJECTS_DIR=$(abspath $(BUILD))/eco_cases/$* \
+	    $$(cat tests/cases/$*/args) > /dev/null 2>&1; then \
+	  echo "$*: the ECO passed a bad input"; exit 1; fi
+	if grep -qF "$$(cat tests/cases/$*/expect)" $(BUILD)/eco_cases/$*/eco.log; then \
+	  echo "$*: failed as it must"; \
+	else echo "$*: failed, but not as expected (see $(BUILD)/eco_cases/$*/eco.log)"; exit 1; fi
 
 # TIMING VIEWS
 # One session a corner: with both loaded, the fast view would take the slow clock-to-output.
@@ -55,12 +86,13 @@ endef
 $(foreach partition,$(PARTITIONS),$(eval $(call abstract_rule,$(partition))))
 
 # PARTITION TARGETS
-BACKEND_STAGES = cts grt route final gds abstract signoff routed-image
+BACKEND_STAGES = cts grt route eco final gds abstract signoff routed-image
 .PHONY: $(foreach stage,$(BACKEND_STAGES),$(addprefix $(stage)-,$(PARTITIONS)))
 $(addprefix cts-,$(PARTITIONS)): cts-%: $(BUILD)/%/results/4_cts.odb
 $(addprefix grt-,$(PARTITIONS)): grt-%: $(BUILD)/%/results/5_1_grt.odb
-$(addprefix route-,$(PARTITIONS)): route-%: $(BUILD)/%/results/5_route.odb
-$(addprefix final-,$(PARTITIONS)): final-%: $(BUILD)/%/results/6_final.odb
+$(addprefix route-,$(PARTITIONS)): route-%: $(BUILD)/%/results/5_3_fillcell.odb
+$(addprefix eco-,$(PARTITIONS)): eco-%: $(BUILD)/%/results/5_route.odb
+$(addprefix final-,$(PARTITIONS)): final-%: $(BUILD)/%/results/6_final.gds
 $(addprefix gds-,$(PARTITIONS)): gds-%: $(BUILD)/%/results/6_final.gds
 $(foreach partition,$(PARTITIONS),$(eval abstract-$(partition): $(BUILD)/$(partition)/results/$(partition).lef))
 

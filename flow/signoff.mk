@@ -28,8 +28,8 @@ signoff-own: signoff-levels
 # The views that chip integration takes for each level, copied out of the flow's results under one
 # name scheme. A missing view stops the target.
 handoff_files = $(BUILD)/$(1)/results/6_final.gds $(BUILD)/$(1)/results/$(1).lef \
-	$(BUILD)/$(1)/results/$(1)_slow.lib $(BUILD)/$(1)/results/$(1)_fast.lib \
-	$(BUILD)/$(1)/results/6_final.v $(BUILD)/$(1)/results/6_final.spef $(BUILD)/$(1)/results/6_final.sdc
+	$(BUILD)/$(1)/results/$(1)_slow.lib $(BUILD)/$(1)/results/$(1)_typ.lib \
+	$(BUILD)/$(1)/results/$(1)_fast.lib $(BUILD)/$(1)/results/6_final.v $(BUILD)/$(1)/results/6_final.spef $(BUILD)/$(1)/results/6_final.sdc
 
 .PHONY: handoff $(addprefix handoff-,$(PARTITIONS))
 handoff: $(addprefix handoff-,$(PARTITIONS)) handoff-aec_top
@@ -38,7 +38,8 @@ $(addprefix handoff-,$(PARTITIONS)): handoff-%: gds-% abstract-%
 	@mkdir -p $(HANDOFF)/$*
 	@for file in $(call handoff_files,$*); do test -f $$file || { echo "missing hand-off view $$file"; exit 1; }; done
 	cp $(BUILD)/$*/results/6_final.gds $(HANDOFF)/$*/$*.gds
-	cp $(BUILD)/$*/results/$*.lef $(BUILD)/$*/results/$*_slow.lib $(BUILD)/$*/results/$*_fast.lib $(HANDOFF)/$*/
+	cp $(BUILD)/$*/results/$*.lef $(BUILD)/$*/results/$*_slow.lib $(BUILD)/$*/results/$*_typ.lib \
+	  $(BUILD)/$*/results/$*_fast.lib $(HANDOFF)/$*/
 	cp $(BUILD)/$*/results/6_final.v $(HANDOFF)/$*/$*.v
 	cp $(BUILD)/$*/results/6_final.spef $(HANDOFF)/$*/$*.spef
 	cp constraints/$*.sdc $(HANDOFF)/$*/$*.sdc

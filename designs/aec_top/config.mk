@@ -104,6 +104,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # Clock nets that drive no register, the H-tree and the upper levels of the leaf trees, take M6 and M7.
 export MIN_CLK_ROUTING_LAYER = M6
+# Global route ends with a few gcells of overflow at the strip's east end, and each incremental
+# route after repair then reruns the congestion rounds: one had not ended after 70 minutes. Repair
+# therefore stops after the clock tree, and the detailed router takes the overflow.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(PROJECT_HOME)/scripts/top/upper_layer_rc.tcl
