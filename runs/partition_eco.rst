@@ -173,3 +173,37 @@ Not done
 * The stage's other errors (an unread line or a missing table in the pin-limit report, no DRC
   report, unrouted nets) have no bad-input case and were not seen to fail.
 * The extraction and SPEF readers give the same rule set to both corners, as the final report does.
+
+The stage on the rebuilt partitions
+===================================
+
+We ran ``make eco-aec_lane`` and ``make eco-aec_shared`` on the partitions' new routed databases (SLVT
+trees at 288 ps, ``NUM_CORES=8``) with the script of commit 208cc82 as it stood a few minutes before that
+commit; the later edit changed only how a pin-limit report is read. The ECO's own figures, from its
+extraction after the round (``5_4_eco.log``):
+
+=====================  ==============  ==============  ==============  ==============
+partition              setup SS (ps)   hold FF (ps)    slew SS, over   round (s)
+=====================  ==============  ==============  ==============  ==============
+``aec_lane``, before   \-              \-              \-              \-
+``aec_lane``, after    +3.5            +8.3            0               1,674
+``aec_shared``, before -70.1           -23.7           189             \-
+``aec_shared``, after  -44.9           -8.2            3               2,949
+=====================  ==============  ==============  ==============  ==============
+
+Sign-off on the lane's repaired layout (``signoff run signoff/aec_lane.toml``) confirmed the timing, with
+setup +4.7 ps and hold +8.2 ps and no electrical miss, but it failed routing and DRC::
+
+  FAIL  routing    rules/Min_Area/M2: 16545 ... rules/Corner_Spacing/M3: 2911 ...
+  FAIL  drc        rule/V1.M2.EN.2: 16292 of 'enclosure of V1 by M2 on one side : 5nm' ...
+                   gds/wires: 2 wires, vias or pins of the database are missing from the GDS
+
+The lane's routed database before the stage has none of these. A DEF written from each database shows
+what went missing: 402,410 M2 segments and 65,786 patch rectangles before the stage, 35,202 and 369 after,
+although the router reported no violation and the wire length hardly changed. The router's output appears
+to lose its M2 detail on its way into the database when every wire has been destroyed beforehand. We have
+not found the cause.
+
+The stage is therefore out of the chain. ``make final-NAME`` again reads the router's own database, and
+``make eco-NAME`` writes ``5_4_eco.odb`` beside it for further work. The partitions' sign-off runs
+in runs/signoff.csv are on the layouts without the ECO, so their hold and slew misses stand.

@@ -10,9 +10,10 @@ one shared partition and four copies of a mic-pair lane, 33 SRAMs in all.
 ![placed top level](runs/aec_top_placed.png)
 
 The design is described in doc/ (pennyroyal-aec design specification, interface specification, integration
-notes and the design review table). It is **not signed off**. Every level is placed, scan is stitched at every
-level, the clock trees are built, the lane is routed to GDS with its timing views, and the shared partition and
-the top are not routed yet (see Open below).
+notes and the design review table). It is **not signed off**. Both partitions are routed to GDS (0 DRC) with
+their timing views and have full sign-off runs with listed misses (runs/signoff.csv). The top is built on those
+views and routed globally with no overflow, but has no GDS or sign-off run yet (see Open below). Figures in the
+table below come from commit 6067847 onwards for the partitions and the run each row names.
 
 ## Targets and results
 
@@ -31,16 +32,17 @@ the top are not routed yet (see Open below).
 | cells after synthesis, aec_shared (estimate 22,000) | 66,000 (1.5 x 44,000) | 58,884 | build log, synth_stat |
 | cells after synthesis, aec_top own (estimate 12,000) | 36,000 (1.5 x 24,000) | 23,401 | build log, synth_stat |
 | scan chains | 16 at the top, every chain shifts | 16 of 16 shift through (placed netlists) | runs/scan_shift.rst |
-| H-tree tap spread at SS | 20 ps | 2.8 ps (17.3 ps at FF), placement parasitics | runs/top_route.rst |
-| partition tree latency | 280 ps within 15 ps | 359 ps, not met | runs/partition_route.rst |
+| H-tree tap spread at SS | 20 ps | 2.5 ps, taps at about 205 ps (SLVT buffers), placement parasitics | runs/top_route.rst |
+| partition tree latency | 280 ps within 15 ps | routed means 270.5 ps (lane), 326.5 ps (shared), not met | reports/6_final_insertion.rpt |
 | clock insertion, flat, derated | 595 ps | 825.5 ps on the clock-tree databases, not met | runs/own_checks.rst |
 | skew, flat | 100 ps | 308.7 ps on the clock-tree databases, not met | runs/own_checks.rst |
 | hold-buffer area | under 10% of cell area | under 2.6% at every level (clock-tree databases) | runs/own_checks.rst |
 | SLVT share | 25% of cells | 7.3% lane, 15.8% shared, 5.4% top | runs/own_checks.rst |
 | top at global route | no overflow, timing near met | 0 overflow, WNS -307.2 ps | runs/top_route.rst |
 | aec_lane routed | no DRC, timing met | 0 DRC markers, setup +0.5 ps, hold -2.3 ps at FF on one input port | runs/partition_route.rst, `signoff run signoff/aec_lane.toml` |
-| sign-off, aec_lane | SIGNOFF PASS | SIGNOFF FAIL on slack (hold), electrical (slew), mutants (73%) and record | runs/signoff.csv |
-| sign-off, aec_shared and aec_top | SIGNOFF PASS | not run: neither is routed | |
+| sign-off, aec_lane | SIGNOFF PASS | open on slack (setup -7.5 ps at an input port) and electrical (15 pins over slew); mutants 27 of 30 | runs/signoff.csv |
+| sign-off, aec_shared | SIGNOFF PASS | open on slack (setup -76.2 ps, hold -23.7 ps), clocks (port skew 64.8 ps) and electrical (189 pins) | runs/signoff.csv |
+| sign-off, aec_top | SIGNOFF PASS | not run: the top has no GDS yet | |
 
 Figures come from the runs that the last column names, on the commit that added them; the own checks' clock
 figures use placement parasitics and the black-box partition views at the top, so they are estimates.
@@ -61,16 +63,17 @@ Closed:
 
 Open (each with its figure in signoff/pending):
 
-* The shared partition is not routed. Its global route ends with 1,620 overflow at its south-west corner,
-  where its inputs enter under the south SRAM row, so its pins must move (runs/partition_route.rst).
+* The shared partition routes cleanly since its south pins moved to the channel mouths, but misses setup at its
+  control inputs and hold on scan paths, and the slew limit on 189 scan-enable pins. The routed ECO stage mends
+  timing and slew but loses the routed M2 wiring, so it is out of the chain (runs/partition_eco.rst).
 * The top is routed only globally, on black-box partition views, and misses setup by 307 ps there: the error
   tree and the register read path cross the strip's east end. A gather of those cells after global
   placement moved the congestion instead and was taken out again (runs/top_route.rst).
 * The partitions' clock trees come to about 359 ps at SS against the plan's 280 ps, so insertion cannot meet
   595 ps with the plan's 220 ps to the taps; the flat checks on the clock-tree databases read 825.5 ps of
   insertion and 308.7 ps of skew. The clock plan needs another pass.
-* The routed lane misses hold by 2.3 ps on one input port and the slew limit on one 87-load net, with no hold
-  or slew repair after routing yet, and its own mutants reach 73% against 85%.
+* The routed lane misses setup by 7.5 ps on one input port and the slew limit on 15 scan-enable pins. The
+  partitions' benches now catch 27 of 30 mutants each (runs/mutants.rst).
 * The lane's abstracts are written but no top run has used them, and no top IR run, flat timing on routed
   parasitics or scan shift on final netlists has run.
 * The shared partition's floorplan check still fails on SRAM rows and halos (CI holds it to signoff/pending).
@@ -97,7 +100,8 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make place-aec_lane`, `place-aec_shared`, `place-aec_top` | placed databases under build/ |
-| `make route-NAME`, `final-NAME`, `abstract-NAME` | a partition's routed database, GDS and timing views |
+| `make route-NAME`, `final-NAME`, `abstract-NAME` | a partition's routed database, GDS and timing views (slow, typical, fast) |
+| `make eco-NAME` | the routed ECO stage beside the chain (runs/partition_eco.rst) |
 | `make global-route-aec_top`, `final-aec_top` | the top through routing and GDS |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level, the own checks, the top's IR run and the scan shift simulation |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level under build/handoff |
