@@ -39,15 +39,14 @@ $(BUILD)/%/results/5_1_grt.odb: $(BUILD)/%/stamps/grt
 $(BUILD)/%/results/5_3_fillcell.odb: $(BUILD)/%/stamps/route
 	$(call orfs,$*) do-5_2_route do-5_3_fillcell
 
-# The final stage reads the routed database as the detailed router left it. The ECO stage
-# (make eco-NAME) writes 5_4_eco.odb beside it and is not in the chain: its routed database lost
-# most of its M2 wiring between the router and the database (16,545 M2 minimum-area markers in
-# sign-off's routing check on the lane), so it stays out until that is understood.
-$(BUILD)/%/results/5_route.odb: $(BUILD)/%/results/5_3_fillcell.odb
-	$(call orfs,$*) do-5_route do-5_route.sdc
-
+# Hold, slew and setup repair on the routed database's own extraction. The final stage reads
+# 5_route.odb, which is the repaired database.
 $(BUILD)/%/results/5_4_eco.odb: $(BUILD)/%/stamps/eco
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+$(BUILD)/%/results/5_route.odb: $(BUILD)/%/results/5_4_eco.odb
+	cp $< $@
+	$(call orfs,$*) do-5_route.sdc
 
 $(BUILD)/%/results/6_final.odb: $(BUILD)/%/stamps/final
 	$(call orfs,$*) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

@@ -99,8 +99,14 @@ TOP_GRT_ARGS = PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/scripts/top/global_route_pre.tcl \
 $(TOP_BUILD)/results/5_1_grt.odb: $(TOP_BUILD)/stamps/route $(TOP_BUILD)/results/4_cts.odb
 	$(orfs_top) $(TOP_GRT_ARGS) do-5_1_grt
 
+# Detailed routing stops after TOP_DRT_ITERATIONS rounds. On the routed partition abstracts the top
+# came down to 26 markers by round 20 (1 h 30 min at 8 threads) and to 17 by round 32 (2 h 8 min), all
+# of them at the strip's east end and the shared partition's south edge (reports/5_route_drc.rpt-*).
+# What the router leaves is counted by sign-off's routing check.
+TOP_DRT_ITERATIONS ?= 20
 $(TOP_BUILD)/results/5_route.odb: $(TOP_BUILD)/results/5_1_grt.odb
-	$(orfs_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(orfs_top) DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_ITERATIONS) do-5_2_route do-5_3_fillcell do-5_route \
+	  do-5_route.sdc
 
 $(TOP_BUILD)/results/6_final.odb: $(TOP_BUILD)/results/5_route.odb
 	$(orfs_top) do-finish do-gds

@@ -207,3 +207,22 @@ not found the cause.
 The stage is therefore out of the chain. ``make final-NAME`` again reads the router's own database, and
 ``make eco-NAME`` writes ``5_4_eco.odb`` beside it for further work. The partitions' sign-off runs
 in runs/signoff.csv are on the layouts without the ECO, so their hold and slew misses stand.
+
+Cause of the lost M2 wiring
+===========================
+
+The segment counts above compared two ways of writing the same paths. Read again, the DEF of the ECO'd lane
+has the same paths as the router's, each written as one path through its vias, and what is really gone is
+the router's patch rectangles (``RECT`` in a net's routing), the small M2 pieces that bring a via landing up
+to the minimum area. The lane's routed ``5_3_fillcell.odb`` has 65,417 of them. The same database, read and
+extracted with ``extract_parasitics`` and written again with no other command, has none. The extraction
+orders every net's wire afresh and leaves the patches out, and the stage had written its database after its
+last extraction.
+
+The stage now writes ``5_4_eco.odb`` after the round's fill and ``global_connect`` and before the extraction
+that gives the round's figures, and takes its input unchanged as its output until a round has routed. It is
+back in the chain: ``5_route.odb`` is a copy of ``5_4_eco.odb``.
+
+The same cause probably explains the incremental route described above, with its 496,223 violations at 30%
+of the first pass. The stage extracts before it repairs, so every net that it did not clear had lost its
+patches by the time the router read it. That was not tried again.

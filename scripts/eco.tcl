@@ -155,6 +155,11 @@ proc route_arguments {} {
 }
 
 # BEFORE
+# Extraction orders every wire again and drops the router's patches (the M2 rectangles that meet the
+# minimum area), so a database is only written ahead of an extraction. Until a round routes, the
+# stage's output is its input.
+file delete -force $::env(RESULTS_DIR)/5_4_eco.odb
+exec cp -L $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb
 read_extraction
 figures before
 
@@ -242,6 +247,8 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ![timing_clean]} {incr round}
   log_cmd filler_placement $::env(FILL_CELLS)
   check_placement
   global_connect
+  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 
   read_extraction
   figures "after round $round"
@@ -251,5 +258,3 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ![timing_clean]} {incr round}
 if {![timing_clean]} {
   puts "ECO left a slack or a pin limit failing after [expr {$round - 1}] rounds"
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
