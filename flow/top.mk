@@ -77,8 +77,12 @@ $(TOP_BUILD)/stamps/route: $(TOP_BUILD)/stamps/cts FORCE
 $(TOP_BUILD)/results/1_synth.odb: $(TOP_BUILD)/stamps/synth $(TOP_BUILD)/views/aec_lane.lef
 	$(orfs_top) do-yosys do-1_synth
 
-# The floorplan reads the SDC as written, not the copy that synthesis canonicalised.
+# The floorplan reads the SDC as written, not the copy that synthesis canonicalised. The database is
+# read again from the netlist first, so that it takes the partitions' masters from the views of this
+# run: synthesis itself reruns only on an RTL change, and a database kept from it held an earlier
+# abstract of the lane (sign-off's macros check, 11 differences in the VT layers' obstructions).
 $(TOP_BUILD)/results/2_floorplan.odb: $(TOP_BUILD)/stamps/floorplan $(TOP_BUILD)/results/1_synth.odb
+	$(orfs_top) do-1_synth
 	cp constraints/aec_top.sdc $(TOP_BUILD)/results/1_synth.sdc
 	$(orfs_top) do-floorplan
 

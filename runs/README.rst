@@ -40,12 +40,18 @@ top_route                     aec_top     detailed route    \-        \-        
 top_route (cones in region)   aec_top     global place      \-        \-          \-    \-        \-   \-
 top_route (gathered)          aec_top     clock tree        0.0       0           +10   \-        \-   \-
 top_route (gathered)          aec_top     global route      \-        \-          \-    \*\*      \-   \-
+partition_eco                 aec_lane    sign-off          +4.7      0           +8.2  \-        0    5,285 (\-)
+partition_eco                 aec_shared  sign-off          -48.6     -0.71       -4.9  \-        0    7,968 (\-)
+top_route (routed views)      aec_top     sign-off          -798.9    -117.7      -49   \-        26   3,717 (\-)
 ============================  ==========  ================  ========  ==========  ====  ========  ===  ===================
 
 \* The top's detailed route was stopped in its second pass, after 16,198 router markers in the first.
 
 \*\* Global routing did not converge and was stopped in its second set of rounds, 99 congested gcells in
 round 25. The run with the cones in the strip region stopped in global placement (``GPL-0305``).
+
+The sign-off rows are the sign-off command's own figures (worst setup and hold over its corners, TNS at SS,
+and the router's markers for DRC); the top's row is its first routed pass, on the partitions before their ECO.
 
 Records: first_synthesis.rst, placement.rst (the placement rows and the CMAC comparison), partition_outline.rst
 (the partitions' outlines from their first synthesis), partition_placement.rst (the partitions through detailed
@@ -56,4 +62,5 @@ after it and the SRAM's pin access), top_route.rst (the top's scan, H-tree, glob
 and the gathered read path and error tree).
 signoff.csv (sign-off runs recorded with --record), mutants.rst (the surviving mutants), scan_shift.rst,
 own_checks.rst. Layout pictures: aec_lane_placed.png, aec_shared_placed.png, aec_top_placed.png,
-aec_lane_routed.png.
+aec_lane_routed.png, aec_shared_routed.png, aec_top_routed.png. partition_eco.rst holds the partitions'
+routed ECO stage and their sign-off with it.

@@ -205,7 +205,8 @@ change of verdict. The crossing-hold case uses the shift mode at FF, which passe
 Not checked
 ===========
 
-* No check has run on extracted parasitics or on a routed design.
+* The checks have run once on routed views with extracted parasitics, the top's first routed pass on the
+  partitions from before their ECO; those figures are in runs/top_route.rst.
 * The tap arrival is taken at the first load inside the partition, so it includes the partition's own wire
   from its pin to that load.
 * Skew is the spread of late arrivals over all sinks, SRAMs included. It is not the launch-to-capture skew

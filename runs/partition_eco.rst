@@ -182,14 +182,14 @@ trees at 288 ps, ``NUM_CORES=8``) with the script of commit 208cc82 as it stood 
 commit; the later edit changed only how a pin-limit report is read. The ECO's own figures, from its
 extraction after the round (``5_4_eco.log``):
 
-=====================  ==============  ==============  ==============  ==============
-partition              setup SS (ps)   hold FF (ps)    slew SS, over   round (s)
-=====================  ==============  ==============  ==============  ==============
-``aec_lane``, before   \-              \-              \-              \-
-``aec_lane``, after    +3.5            +8.3            0               1,674
-``aec_shared``, before -70.1           -23.7           189             \-
-``aec_shared``, after  -44.9           -8.2            3               2,949
-=====================  ==============  ==============  ==============  ==============
+=======================  ==============  ==============  ==============  ==============
+partition                setup SS (ps)   hold FF (ps)    slew SS, over   round (s)
+=======================  ==============  ==============  ==============  ==============
+``aec_lane``, before     \-              \-              \-              \-
+``aec_lane``, after      +3.5            +8.3            0               1,674
+``aec_shared``, before   -70.1           -23.7           189             \-
+``aec_shared``, after    -44.9           -8.2            3               2,949
+=======================  ==============  ==============  ==============  ==============
 
 Sign-off on the lane's repaired layout (``signoff run signoff/aec_lane.toml``) confirmed the timing, with
 setup +4.7 ps and hold +8.2 ps and no electrical miss, but it failed routing and DRC::
@@ -226,3 +226,30 @@ back in the chain: ``5_route.odb`` is a copy of ``5_4_eco.odb``.
 The same cause probably explains the incremental route described above, with its 496,223 violations at 30%
 of the first pass. The stage extracts before it repairs, so every net that it did not clear had lost its
 patches by the time the router read it. That was not tried again.
+
+Sign-off on the repaired partitions
+===================================
+
+With the fix, the stage ran on copies of both routed partitions (``NUM_CORES=6``, 35 minutes for the lane's
+round and 65 for the shared partition's, with the top's detailed route on the same machine), then the
+final stage, the GDS and the three timing views. The copies then became the partitions' build results,
+and ``signoff run signoff/NAME.toml --record`` ran on each (runs/signoff.csv).
+
+=====================================  =====================  =====================
+figure (sign-off)                      ``aec_lane``            ``aec_shared``
+=====================================  =====================  =====================
+setup at SS, before / after            -7.5 / +4.7 ps         -76.2 / -48.6 ps
+hold at FF, before / after             +0.9 / +8.2 ps         -23.7 / -4.9 ps
+pins over the slew limit               15 / 0                 189 / 3
+routing and DRC                        pass                   pass
+verdict                                **SIGNOFF PASS**       SIGNOFF OPEN (slack,
+                                                              clocks, electrical)
+=====================================  =====================  =====================
+
+The lane's ECO'd database keeps 65,370 patch rectangles. In the shared partition, one round leaves 39
+setup endpoints at its reference inputs (``refin_data[60]``, -48.6 ps) and 3 hold endpoints. Its port
+registers are clocked up to 65 ps before the tree's mean, which a repair of the data paths cannot give
+back, so a second round was not run. The lane's round ran with the script as committed except for the way
+the stage copies its input to its output at the start (``file copy`` then, ``cp -L`` now, so that a
+symbolic link in a bad-input case is never written through). The top was built and signed off on the
+partitions from before this stage, and has not read these views yet.

@@ -88,6 +88,16 @@ The lane's log reads::
     chain 1: scan_in[1] to scan_out[1], 1984 flops, 2048 bits, not inverted, pass
     SCAN SHIFT PASS
 
+On the final netlists (``SCAN_STAGE=6_final``) of the routed partitions before their ECO and of the top's
+first routed pass, every chain shifted through as well: the lane in 107 s, the shared partition in 120 s and
+the top with all 16 chains in 1,243 s (4,066 clock cycles), with the same chain lengths as above::
+
+    chain 14: scan_in[14] to scan_out[14], 1207 flops, 1271 bits, inverted, pass
+    chain 15: scan_in[15] to scan_out[15], 89 flops, 153 bits, inverted, pass
+    SCAN SHIFT PASS
+
+The partitions' ECO adds buffers but no flop, and its netlists have not been simulated.
+
 The top holds 24,832 scan flops: four lanes of 3,969, the shared partition's 5,246 and its own 3,710.
 Every one lies on a chain.
 

@@ -399,3 +399,162 @@ Not checked yet
 * The scan chains were traced by the stitch and by the floorplan check only. No shift simulation ran.
 * The tap-arrival figures are from placement parasitics in the clock tree step. ``make clock-report-aec_top``
   gives them from the routed database's extraction, and has not run.
+
+Routed on the partitions' abstracts
+===================================
+
+This is the top's first pass to GDS. It is built on the routed partitions' abstracts as they stood before
+the partitions' ECO stage (the partition results of commit 9b95a9d), from the global route with no
+overflow described above, with repair at global route skipped (``SKIP_INCREMENTAL_REPAIR = 1``).
+
+Detailed route
+--------------
+
+The previous attempt ran 32 rounds in 2 h 8 min and stalled at 17 markers from round 29 on. This run
+(``make route-aec_top``, 8 threads, with two partition ECO runs sharing the machine) stops after 20
+rounds (``TOP_DRT_ITERATIONS`` in ``flow/top.mk``) and took 1 h 43 min. The markers per round were::
+
+  17231 3594 3170 605 354 288 204 199 199 184 117 115 119 87 62 62 39 41 36 28 26
+
+23 of the 26 left lie in the strip's east end, at x = 311 to 316 um and y = 5 to 20 um, beside the M5
+supply pair at x = 315.7 um; the other three are M5 and M6 shorts on the shared partition's south edge
+(y = 28.4 um)::
+
+  violation type: Short      srcs: net:_22282_ net:VDD      bbox = (315.8000, 18.0960) - (315.9040, 18.1020) on Layer M4
+  violation type: Short      srcs: net:_03317_ net:net8290  bbox = (316.0030, 15.7680) - (316.0490, 15.7860) on Layer M2
+  violation type: Short      srcs: net:avg_data\[25\] net:avg_data\[28\]  bbox = (266.9970, 28.4800) - (267.1550, 28.5120) on Layer M6
+
+Cell area in 5 um bins over the strip shows why. Placement left the middle of the strip almost empty
+(under 5% between x = 205 and 300 um below y = 20 um) and packed both ends, 55 to 88% at the west end and
+55 to 78% between x = 305 um and the east channel, where every wire between the strip and the east side
+turns. The picture is ``runs/aec_top_routed.png`` (``make routed-image-aec_top``).
+
+Sign-off
+--------
+
+``signoff run signoff/aec_top.toml --record`` on this layout, all groups and both modes, took 55 minutes
+(DRC alone 46). 19 groups passed, among them bench, coverage, mutants, gatesim, equiv, rtl, sdc, constrained,
+exceptions, parasitics, power (252.6 mW) and placement. Failed:
+
+===========  =============================================================================================
+group        first lines
+===========  =============================================================================================
+slack        setup -798.9 ps at SS, ``u_lane2/err_valid`` to ``u_errsum.error_i[148]``, 779 of 8,237
+             endpoints; hold -49.3 ps at SS at ``u_stepsize.u_power.u_ram/addr_in[7]``, 37 endpoints
+electrical   900 pins over the 0.32 ns slew limit at SS, worst 1.472 ns; 26 over capacitance
+clocks       port-register skew 44.7 / 48.9 / 52.7 ps at SS / TT / FF against 44.5, ``u_egress.entry``
+routing      the 26 router markers (12 shorts)
+lvs          7 shorts, the same markers
+drc          ``M6.W.2`` 1,130 and ``V7.M7.EN.1`` 187 markers in 301 of 1,504 windows, and the
+             router's markers
+ir           6.53% on VDD and 8.57% on VSS at ``u_shared`` (232.8, 169.5 um), against 2%
+macros       the lane master in the top's database differs from the lane's abstract (VT-layer
+             obstructions)
+structure    ``csr_addr[1:0]`` unread
+crossings    ``scan_in`` asynchronous in the functional mode, and the shift-mode reset entry unused
+levels       the partitions' reports said FAIL at the time
+===========  =============================================================================================
+
+Structure and crossings were listing faults and are mended in ``signoff/aec_top.toml``: the two address
+bits are ignored by the interface specification, the scan inputs get a static entry in the functional mode,
+and the shift-mode reset entry is gone, since sign-off searches no crossing in a mode that only shifts. Run
+again with ``--only structure,crossings``, both passed. The rest are open in ``signoff/pending``.
+
+Setup
+-----
+
+The worst paths cross the die in one cycle with long top wires that nothing has buffered. Of the 779
+failing setup endpoints at SS (flat OpenSTA on the routed views, grouped by start and end unit), 362 run
+from the error registers to ``u_egress.entry``, 149 from the west lanes to the error registers
+(``u_lane0`` 101, ``u_lane2`` 48), 47 inside the error tree, 42 in the shared partition's own paths
+through the top, and the rest are spread over the sequencer, ingress, step-size unit and register unit.
+The worst path spends 1.47 ns of slew on one net::
+
+  u_lane2/err_valid (aec_lane)            418.4   671.4 v
+  place7710/Y (BUFx3_ASAP7_75t_L)          45.8   718.4 v
+  place7709/Y (BUFx3_ASAP7_75t_L)          73.9   858.0 v
+  ...
+  u_errsum.error_i[148]/D                                     slack -798.9
+
+Two things add up here. Repair has not run since the clock tree step, so every wire that global routing
+lengthened or detoured keeps its placement-time buffering, and the error registers stand in the strip
+region (x = 199.7 to 315.2 um) while lane 0's and lane 2's pins face the west channel at x = 138.2 um.
+Repair after global route was switched off because its incremental route did not end on this floorplan.
+
+Clock on routed parasitics
+--------------------------
+
+``make clock-report-aec_top`` on the extracted database::
+
+  tap                 SS late     FF early
+  root input             21.7          8.1
+  u_lane0/clk           250.6        162.5
+  u_lane2/clk           253.0        164.5
+  u_lane1/clk           257.0        168.2
+  u_lane3/clk           265.5        175.0
+  u_shared/clk          218.3        116.0
+  spread                 47.1         59.0
+
+  group     flops    SS mean   SS range    FF mean   FF range
+  west        987      295.7 221.1-331.3      173.2 121.2-201.0
+  east       1313      294.2 244.0-333.1      167.8 137.3-195.7
+  strip      1341      265.2 221.1-355.2      122.2 96.5-206.5
+  SRAM clock: SS 355.2 ps, FF 206.5 ps after the taps' mean
+
+With placement parasitics the taps had come within 2.3 ps of each other at about 205 ps, and the SRAM
+35 ps ahead of the strip's registers. Routed, the lane taps arrive 45 to 60 ps later than estimated and
+the shared tap 14 ps later, because the arms to the lane taps are the long ones and are routed on M6 and
+M7 while the tree was sized with M5 wire. The SRAM's branch now arrives 90 ps after the strip's registers,
+which is the hold miss at the SRAM's inputs.
+
+Own checks, flat
+----------------
+
+``make checks`` on the final views of every level (top routed here, partitions before their ECO):
+
+=================================  ====================================================  ======
+check                              figure                                                limit
+=================================  ====================================================  ======
+clock insertion, SS                604.0 ps at ``u_stepsize.u_power.u_ram/clk``           595 ps
+skew, SS                           118.2 ps (``u_shared/bin_q[2]`` 485.8 to 604.0 ps)     100 ps
+H-tree tap spread, SS              47.0 ps                                                20 ps
+setup, func SS / FF                -792.8 / -266.8 ps                                     0
+hold, func SS / FF                 -49.3 / -41.5 ps, at the top's SRAM                    0
+cross-partition hold, func FF      -0.7 ps, ``u_errsum.avg_data[6]`` to ``u_shared``      0
+cross-partition hold, other        +34.8 to +120.7 ps                                     0
+hold-buffer area                   2.03% lane, 1.41% shared, 1.36% top                    10%
+SLVT share                         10.6% lane, 17.4% shared, 6.1% top                     25%
+utilization                        58.1% lane, 53.6% shared                               51-58, 49-56%
+=================================  ====================================================  ======
+
+Insertion was 825.5 ps and skew 308.7 ps on the LVT clock-tree databases, so the SLVT trees brought both
+close to their limits. The lane's utilization is over its band by 0.1 point after routing.
+
+Top IR
+------
+
+``make ir-aec_top`` first stopped on its own source settings: the tool takes the bump size in whole microns
+(``TypeError in method 'set_source_settings', argument 3 of type 'int'``), so the 1.6 um strap width became
+2. It then ran with each partition loaded by its sign-off power (39.81 mW a lane, 77.89 mW the shared
+partition) and reads 27.8 mV on VDD and 34.5 mV on VSS against 14.0 mV; sign-off's own run reads 45.7 mV
+and 60.0 mV, both worst inside the shared partition. The partitions' M5 supply pins are reached only where
+a top M8 strap crosses them, every 10.8 um, and the M5 to M8 via stacks are also the cause of the M6
+width markers in DRC.
+
+Scan shift
+----------
+
+``make scan-shift-aec_top SCAN_STAGE=6_final`` shifted a pattern through all 16 chains of the final
+netlists (the top's and the partitions', 4,066 clock cycles) and passed in 1,243 s. The partitions' own
+runs on their final netlists passed in 107 s (lane) and 120 s (shared).
+
+Next
+----
+
+* Repair on the top's global routes, or a routed ECO at the top as the partitions have.
+* The error registers next to the lane pins that feed them, and a lower cell density in the strip's
+  east end, judged at global route.
+* The H-tree and the SRAM branch sized with M6 and M7 wire, and checked on the routed extraction.
+* M6 and M7 straps in the top mesh, so that no via stack joins M5 to M8 directly; this should also
+  carry the partitions' supply better.
+* The top again on the ECO'd partitions, whose views it has not yet read.

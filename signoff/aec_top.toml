@@ -110,11 +110,22 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each through a two-flop synchroniser in its own domain"
 
+# In shift mode test_mode bypasses both reset synchronisers. Sign-off searches no crossing in a mode
+# that only shifts the chains, so that mode has no entry.
+
+# The functional mode cuts setup from the scan inputs (the SDFH scan pin is checked without its enable),
+# which makes them asynchronous inputs there.
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses both reset synchronisers, so that scan controls the resets"
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan data; scan_en is held at 0 in the functional mode, so no register loads it"
+
+# REGISTER PORT
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]"]
+reason = "csr_addr is a byte address of 32-bit registers, and bits 1:0 are ignored (Register port in the interface specification)"
 
 # BENCH
 # The bench's check that rst_n, test_mode and scan_en hold for 6 clk cycles, as their multicycle paths assume,

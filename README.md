@@ -7,13 +7,14 @@ of both references from every microphone with a partitioned-block frequency-doma
 residual spectra out on a second AXI4-Stream port. It is built in ASAP7 at 1.125 GHz (889 ps) as a top level with
 one shared partition and four copies of a mic-pair lane, 33 SRAMs in all.
 
-![placed top level](runs/aec_top_placed.png)
+![routed top level](runs/aec_top_routed.png)
 
 The design is described in doc/ (pennyroyal-aec design specification, interface specification, integration
-notes and the design review table). It is **not signed off**. Both partitions are routed to GDS (0 DRC) with
-their timing views and have full sign-off runs with listed misses (runs/signoff.csv). The top is built on those
-views and routed globally with no overflow, but has no GDS or sign-off run yet (see Open below). Figures in the
-table below come from commit 6067847 onwards for the partitions and the run each row names.
+notes and the design review table). It is **not signed off**. Every level has been through the whole flow once.
+Both partitions are routed to GDS with 0 DRC, repaired by a routed ECO stage and signed off, with their
+results in runs/signoff.csv. The top has a first routed GDS, built on the partitions' abstracts from before
+their ECO, and a full sign-off run that fails on timing, routing, DRC and IR (see Open below). Figures in the
+table below name the run that made them.
 
 ## Targets and results
 
@@ -31,18 +32,21 @@ table below come from commit 6067847 onwards for the partitions and the run each
 | cells after synthesis, aec_lane (estimate 19,000) | 57,000 (1.5 x 38,000) | 37,400 | build log, synth_stat |
 | cells after synthesis, aec_shared (estimate 22,000) | 66,000 (1.5 x 44,000) | 58,884 | build log, synth_stat |
 | cells after synthesis, aec_top own (estimate 12,000) | 36,000 (1.5 x 24,000) | 23,401 | build log, synth_stat |
-| scan chains | 16 at the top, every chain shifts | 16 of 16 shift through (placed netlists) | runs/scan_shift.rst |
-| H-tree tap spread at SS | 20 ps | 2.5 ps, taps at about 205 ps (SLVT buffers), placement parasitics | runs/top_route.rst |
+| scan chains | 16 at the top, every chain shifts | 16 of 16 shift through (final netlists, first routed top) | runs/scan_shift.rst |
+| H-tree tap spread at SS | 20 ps | 47.1 ps routed (2.3 ps with placement parasitics), not met | runs/top_route.rst, `make clock-report-aec_top` |
 | partition tree latency | 280 ps within 15 ps | routed means 270.5 ps (lane), 326.5 ps (shared), not met | reports/6_final_insertion.rpt |
-| clock insertion, flat, derated | 595 ps | 825.5 ps on the clock-tree databases, not met | runs/own_checks.rst |
-| skew, flat | 100 ps | 308.7 ps on the clock-tree databases, not met | runs/own_checks.rst |
-| hold-buffer area | under 10% of cell area | under 2.6% at every level (clock-tree databases) | runs/own_checks.rst |
-| SLVT share | 25% of cells | 7.3% lane, 15.8% shared, 5.4% top | runs/own_checks.rst |
-| top at global route | no overflow, timing near met | 0 overflow, WNS -307.2 ps | runs/top_route.rst |
-| aec_lane routed | no DRC, timing met | 0 DRC markers, setup +0.5 ps, hold -2.3 ps at FF on one input port | runs/partition_route.rst, `signoff run signoff/aec_lane.toml` |
-| sign-off, aec_lane | SIGNOFF PASS | open on slack (setup -7.5 ps at an input port) and electrical (15 pins over slew); mutants 27 of 30 | runs/signoff.csv |
-| sign-off, aec_shared | SIGNOFF PASS | open on slack (setup -76.2 ps, hold -23.7 ps), clocks (port skew 64.8 ps) and electrical (189 pins) | runs/signoff.csv |
-| sign-off, aec_top | SIGNOFF PASS | not run: the top has no GDS yet | |
+| clock insertion, flat, derated | 595 ps | 604.0 ps on the routed views, not met | runs/top_route.rst, `make checks` |
+| skew, flat | 100 ps | 118.2 ps on the routed views, not met | runs/top_route.rst, `make checks` |
+| hold-buffer area | under 10% of cell area | 2.03% lane, 1.41% shared, 1.36% top (routed) | runs/top_route.rst, `make checks` |
+| SLVT share | 25% of cells | 10.6% lane, 17.4% shared, 6.1% top (routed) | runs/top_route.rst, `make checks` |
+| utilization after routing | plan 54% lane, 52% shared, within 3 points | 58.1% lane (over), 53.6% shared | runs/top_route.rst, `make checks` |
+| flat timing, routed views | setup and hold met | setup -792.8 ps, hold -49.3 ps at SS; cross-partition hold -0.7 ps at FF | runs/top_route.rst, `make checks` |
+| top IR, own run with partition loads | 14.0 mV a rail | 27.8 mV VDD, 34.5 mV VSS | runs/top_route.rst, `make ir-aec_top` |
+| top routed | no DRC, timing met | 26 router markers after 20 rounds, setup -798.9 ps at SS | runs/top_route.rst |
+| aec_lane routed and repaired | no DRC, timing met | 0 DRC, setup +4.7 ps at SS, hold +8.2 ps at FF, no slew miss | runs/partition_eco.rst, `signoff run signoff/aec_lane.toml` |
+| sign-off, aec_lane | SIGNOFF PASS | **SIGNOFF PASS** (27 groups passed) | runs/signoff.csv |
+| sign-off, aec_shared | SIGNOFF PASS | OPEN on slack (setup -48.6 ps at SS, hold -4.9 ps at FF), clocks (port skew 65.1 ps) and electrical (3 pins over slew) | runs/signoff.csv |
+| sign-off, aec_top | SIGNOFF PASS | fails slack, electrical, clocks, routing, lvs, drc, ir, macros, levels (first routed pass, on the partitions before their ECO) | runs/signoff.csv, runs/top_route.rst |
 
 Figures come from the runs that the last column names, on the commit that added them; the own checks' clock
 figures use placement parasitics and the black-box partition views at the top, so they are estimates.
@@ -59,26 +63,31 @@ Closed:
 * The whole RTL at full size with every unit and all 33 SRAMs; `LANE_CMACS` is 1.
 * The self-checking top-level testbench passes all 11 runs; the four-state Icarus run passes and is in CI.
 * Every level synthesises and places within the -45 ps target; `signoff run --early` passes on all three levels.
-* Scan is stitched at every level (16 chains) and the scan shift simulation pushes a pattern through every chain.
+* Scan is stitched at every level (16 chains) and the scan shift simulation pushes a pattern through every chain
+  of the final netlists.
+* Every level has been routed to GDS once, and the partitions' routed ECO stage keeps the router's wiring
+  (runs/partition_eco.rst).
 
 Open (each with its figure in signoff/pending):
 
-* The shared partition routes cleanly since its south pins moved to the channel mouths, but misses setup at its
-  control inputs and hold on scan paths, and the slew limit on 189 scan-enable pins. The routed ECO stage mends
-  timing and slew but loses the routed M2 wiring, so it is out of the chain (runs/partition_eco.rst).
-* The top is routed only globally, on black-box partition views, and misses setup by 307 ps there: the error
-  tree and the register read path cross the strip's east end. A gather of those cells after global
-  placement moved the congestion instead and was taken out again (runs/top_route.rst).
-* The partitions' clock trees come to about 359 ps at SS against the plan's 280 ps, so insertion cannot meet
-  595 ps with the plan's 220 ps to the taps; the flat checks on the clock-tree databases read 825.5 ps of
-  insertion and 308.7 ps of skew. The clock plan needs another pass.
-* The routed lane misses setup by 7.5 ps on one input port and the slew limit on 15 scan-enable pins. The
-  partitions' benches now catch 27 of 30 mutants each (runs/mutants.rst).
-* The lane's abstracts are written but no top run has used them, and no top IR run, flat timing on routed
-  parasitics or scan shift on final netlists has run.
-* The shared partition's floorplan check still fails on SRAM rows and halos (CI holds it to signoff/pending).
+* The top's first routed pass misses setup by 798.9 ps at SS: nothing repairs the top after its clock tree
+  step, and the error registers stand in the strip far from the west lanes' pins. 900 pins are over the
+  slew limit for the same reason (runs/top_route.rst).
+* Detailed routing of the top leaves 26 markers in the strip's east end and on the shared partition's south
+  edge after 20 rounds, and the top mesh's M5 to M8 via stacks break M6.W.2 and V7.M7.EN.1 in DRC.
+* Routed, the H-tree taps spread 47.1 ps and the top's SRAM is clocked 90 ps after the strip's registers, so
+  flat insertion reads 604.0 ps and skew 118.2 ps; the tree was sized with M5 wire and is routed on M6 and M7.
+* IR at the top reads 6.5% (VDD) and 8.6% (VSS) in sign-off and 27.8 and 34.5 mV in our own run, worst inside
+  the shared partition, against 2%.
+* The shared partition misses setup by 48.6 ps at its reference inputs, hold by 4.9 ps at FF, the slew
+  limit on 3 pins and port-register skew (65.1 ps against 44.5) after its ECO; its tree spreads 94 ps.
+* The top has not yet been rebuilt on the ECO'd partitions' views.
+* The shared partition's floorplan check still fails on SRAM rows and halos (CI holds it to signoff/pending),
+  and the lane is at 58.1% utilization after routing, over its band by 0.1 point.
 * The model's ERLE-rise check misses (4.2 dB against 5 dB in 40 frames).
-* RTL freeze is not declared: the back end has not yet run through once at every level.
+* RTL freeze is not declared: the top's misses above are placement, repair, clock and grid work, but the top
+  has not yet met timing once, so an RTL change for the error path (a register stage between the error
+  registers and the egress buffer) is not ruled out.
 
 ## Building and testing
 
@@ -101,7 +110,7 @@ Other targets:
 |---|---|
 | `make place-aec_lane`, `place-aec_shared`, `place-aec_top` | placed databases under build/ |
 | `make route-NAME`, `final-NAME`, `abstract-NAME` | a partition's routed database, GDS and timing views (slow, typical, fast) |
-| `make eco-NAME` | the routed ECO stage beside the chain (runs/partition_eco.rst) |
+| `make eco-NAME` | a partition's routed ECO stage, which `final-NAME` runs (runs/partition_eco.rst) |
 | `make global-route-aec_top`, `final-aec_top` | the top through routing and GDS |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level, the own checks, the top's IR run and the scan shift simulation |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level under build/handoff |
