@@ -1,4 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 NUM_CORES ?= 8
 BUILD ?= build
 PARTITIONS = aec_lane aec_shared

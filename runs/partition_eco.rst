@@ -253,3 +253,6 @@ back, so a second round was not run. The lane's round ran with the script as com
 the stage copies its input to its output at the start (``file copy`` then, ``cp -L`` now, so that a
 symbolic link in a bad-input case is never written through). The top was built and signed off on the
 partitions from before this stage, and has not read these views yet.
+
+``make test-eco`` ran again after the change on the lane's routed database (four threads), and the
+``eco_drc`` case stopped on its DRC error as it must (``eco_drc: failed as it must``).
