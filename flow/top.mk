@@ -116,16 +116,44 @@ $(TOP_BUILD)/results/5_1_grt.odb: $(TOP_BUILD)/stamps/route $(TOP_BUILD)/results
 # of them at the strip's east end and the shared partition's south edge (reports/5_route_drc.rpt-*).
 # What the router leaves is counted by sign-off's routing check.
 TOP_DRT_ITERATIONS ?= 20
-$(TOP_BUILD)/results/5_route.odb: $(TOP_BUILD)/results/5_1_grt.odb
-	$(orfs_top) DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_ITERATIONS) do-5_2_route do-5_3_fillcell do-5_route \
-	  do-5_route.sdc
+$(TOP_BUILD)/results/5_3_fillcell.odb: $(TOP_BUILD)/results/5_1_grt.odb
+	$(orfs_top) DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_ITERATIONS) do-5_2_route do-5_3_fillcell
+
+# ROUTED ECO
+# Two steps of repair on the routed top's own extraction (scripts/top/eco.tcl), each routing only the
+# nets that it changed. The first mends the SRAM's clock branch, stray clock sinks and the slew and
+# capacitance limits, the second repairs setup by sizing and then hold, on the first step's
+# extraction. Slew and capacitance margins are in percent of the limit, setup and hold margins in ps,
+# and the stray sink threshold is a clock pin's slew at SS.
+TOP_ECO_ARGS = ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=12 ECO_CLOCK_SINK_SLEW_PS=60 \
+	ECO_DRT_ITERATIONS=20
+TOP_ECO_SCRIPTS = scripts/top/eco.tcl scripts/top/extract.tcl scripts/top/clock_common.tcl \
+	scripts/top/global_route_pre.tcl scripts/partition_reports.tcl
+$(TOP_BUILD)/stamps/eco: $(TOP_BUILD)/results/5_3_fillcell.odb FORCE
+	@echo '$(TOP_ECO_ARGS)' > $(TOP_BUILD)/stamps/eco_args
+	$(call write_stamp,$@,$< $(TOP_BUILD)/stamps/eco_args $(TOP_ECO_SCRIPTS))
+
+$(TOP_BUILD)/results/5_4_eco.odb: $(TOP_BUILD)/stamps/eco
+	$(orfs_top) $(TOP_ECO_ARGS) ECO_INPUT=5_3_fillcell ECO_OUTPUT=5_4_eco ECO_REPAIR=design \
+	  run RUN_SCRIPT=$(CURDIR)/scripts/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+$(TOP_BUILD)/stamps/eco_2: $(TOP_BUILD)/results/5_4_eco.odb FORCE
+	$(call write_stamp,$@,$< $(TOP_BUILD)/stamps/eco_args $(TOP_ECO_SCRIPTS))
+
+$(TOP_BUILD)/results/5_5_eco.odb: $(TOP_BUILD)/stamps/eco_2
+	$(orfs_top) $(TOP_ECO_ARGS) ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco ECO_REPAIR=timing \
+	  run RUN_SCRIPT=$(CURDIR)/scripts/top/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+
+$(TOP_BUILD)/results/5_route.odb: $(TOP_BUILD)/results/5_5_eco.odb
+	cp $< $@
+	$(orfs_top) do-5_route.sdc
 
 $(TOP_BUILD)/results/6_final.odb: $(TOP_BUILD)/results/5_route.odb
 	$(orfs_top) do-finish do-gds
 
 # TOP TARGETS
 .PHONY: views-aec_top synth-aec_top floorplan-aec_top global-place-aec_top place-aec_top cts-aec_top \
-  global-route-aec_top route-aec_top final-aec_top
+  global-route-aec_top route-aec_top eco-aec_top final-aec_top
 views-aec_top: $(TOP_BUILD)/views/aec_lane.lef
 synth-aec_top: $(TOP_BUILD)/results/1_synth.odb
 floorplan-aec_top: $(TOP_BUILD)/results/2_floorplan.odb
@@ -133,7 +161,8 @@ global-place-aec_top: $(TOP_BUILD)/results/3_3_place_gp.odb
 place-aec_top: $(TOP_BUILD)/results/3_place.odb
 cts-aec_top: $(TOP_BUILD)/results/4_cts.odb
 global-route-aec_top: $(TOP_BUILD)/results/5_1_grt.odb
-route-aec_top: $(TOP_BUILD)/results/5_route.odb
+route-aec_top: $(TOP_BUILD)/results/5_3_fillcell.odb
+eco-aec_top: $(TOP_BUILD)/results/5_5_eco.odb
 final-aec_top: $(TOP_BUILD)/results/6_final.odb
 
 # PLACED TIMING

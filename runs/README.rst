@@ -46,6 +46,8 @@ top_route (routed views)      aec_top     sign-off          -798.9    -117.7    
 top_route_2                   aec_top     global route      -26.8     -0.81       -4.7  0         \-   \-
 top_route_2 (repair, reroute) aec_top     global route      -389.7    -60.5       -29   1,438     \-   \-
 top_route_2                   aec_top     sign-off          -39.9     -4.0        -2.3  \-        3    3,738 (\-)
+top_eco (design step)         aec_top     routed ECO        -146.1    -7.6        -3.6  \-        0    \-
+top_eco                       aec_top     sign-off          -73.4     -0.48       +8.3  \-        0    3,775 (\-)
 ============================  ==========  ================  ========  ==========  ====  ========  ===  ===================
 
 \* The top's detailed route was stopped in its second pass, after 16,198 router markers in the first.
@@ -63,7 +65,8 @@ model_convergence.rst, partition_route.rst (the partitions' clock trees, the cha
 routing), top_placement.rst (the top through detailed placement, its strip region, the setup repair
 after it and the SRAM's pin access), top_route.rst (the top's scan, H-tree, global and detailed route,
 and the gathered read path and error tree), top_route_2.rst (the top's second pass: resistance-aware global
-route, the shared tap matched on the global routes, the M6 and M7 straps).
+route, the shared tap matched on the global routes, the M6 and M7 straps), top_eco.rst (the top's routed
+ECO stage and its sign-off), lane_outline.rst (the lane's outline at 54%, in a build of its own).
 signoff.csv (sign-off runs recorded with --record), mutants.rst (the surviving mutants), scan_shift.rst,
 own_checks.rst. Layout pictures: aec_lane_placed.png, aec_shared_placed.png, aec_top_placed.png,
 aec_lane_routed.png, aec_shared_routed.png, aec_top_routed.png. partition_eco.rst holds the partitions'

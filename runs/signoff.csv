@@ -26,16 +26,16 @@ aec_shared,synth_cells,58597
 aec_shared,timed_endpoints,24846
 aec_shared,wire_length_um,687684
 aec_top,bench_frame_cycles,4145
-aec_top,cell_area_um2,3738.18
+aec_top,cell_area_um2,3774.7
 aec_top,core_area_um2,143552
 aec_top,die_area_um2,146913
 aec_top,excepted_endpoints,1406
 aec_top,exceptions,10
-aec_top,hold_slack_ns,-0.002257
+aec_top,hold_slack_ns,0.008262
 aec_top,max_delays_ns,0.889
 aec_top,period_ns,0.889
-aec_top,power_mw,252.157
-aec_top,setup_slack_ns,-0.03986
+aec_top,power_mw,252.175
+aec_top,setup_slack_ns,-0.073395
 aec_top,synth_cells,23661
 aec_top,timed_endpoints,16712
-aec_top,wire_length_um,484778
+aec_top,wire_length_um,484107

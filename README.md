@@ -13,9 +13,9 @@ The design is described in doc/ (pennyroyal-aec design specification, interface 
 notes and the design review table). It is **not signed off**. Every level has been through the whole flow once.
 Both partitions are routed to GDS with 0 DRC, repaired by a routed ECO stage and signed off, with their
 results in runs/signoff.csv. The top is routed to GDS on the partitions' ECO'd abstracts (second pass,
-runs/top_route_2.rst) and its sign-off run is open on timing, slew, clock slew, routing, DRC and IR (see
-Open below). Figures in the
-table below name the run that made them.
+runs/top_route_2.rst) and repaired by its own routed ECO stage (runs/top_eco.rst). Its sign-off run is
+open on setup, slew, IR and levels (see Open below). Figures in the table below name the run that made
+them.
 
 ## Targets and results
 
@@ -34,20 +34,20 @@ table below name the run that made them.
 | cells after synthesis, aec_shared (estimate 22,000) | 66,000 (1.5 x 44,000) | 58,884 | build log, synth_stat |
 | cells after synthesis, aec_top own (estimate 12,000) | 36,000 (1.5 x 24,000) | 23,401 | build log, synth_stat |
 | scan chains | 16 at the top, every chain shifts | 16 of 16 shift through (final netlists, second routed top) | runs/scan_shift.rst, `make scan-shift-aec_top` |
-| H-tree tap spread at SS | 20 ps | 24.2 ps routed (1.1 ps on the global routes), not met | runs/top_route_2.rst, `make clock-report-aec_top` |
+| H-tree tap spread at SS | 20 ps | 18.3 ps routed after the top's ECO (24.2 ps before) | runs/top_eco.rst, `make checks` |
 | partition tree latency | 280 ps within 15 ps | routed means 270.5 ps (lane), 326.5 ps (shared), not met | reports/6_final_insertion.rpt |
-| clock insertion, flat, derated | 595 ps | 555.9 ps on the routed views | runs/top_route_2.rst, `make checks` |
-| skew, flat | 100 ps | 163.2 ps on the routed views (the top's SRAM 80 ps early), not met | runs/top_route_2.rst, `make checks` |
-| hold-buffer area | under 10% of cell area | 2.10% lane, 1.56% shared, 1.54% top (routed) | runs/top_route_2.rst, `make checks` |
-| SLVT share | 25% of cells | 10.6% lane, 17.4% shared, 7.5% top (routed) | runs/top_route_2.rst, `make checks` |
-| utilization after routing | plan 54% lane, 52% shared, within 3 points | 58.1% lane (over), 53.7% shared | runs/top_route_2.rst, `make checks` |
-| flat timing, routed views | setup and hold met | setup -39.9 ps at SS, hold -2.5 ps at FF (cross-partition, 2 endpoints) | runs/top_route_2.rst, `make checks` |
-| top IR, own run with partition loads | 14.0 mV a rail | 27.0 mV VDD, 24.6 mV VSS | runs/top_route_2.rst, `make ir-aec_top` |
-| top routed | no DRC, timing met | 3 router markers after 20 rounds, setup -39.9 ps at SS | runs/top_route_2.rst |
+| clock insertion, flat, derated | 595 ps | 559.3 ps on the routed views | runs/top_eco.rst, `make checks` |
+| skew, flat | 100 ps | 126.3 ps on the routed views (a lane SRAM at 433.0 ps to the shared partition's latest register at 559.3 ps), not met | runs/top_eco.rst, `make checks` |
+| hold-buffer area | under 10% of cell area | 2.10% lane, 1.56% shared, 1.78% top (routed) | runs/top_eco.rst, `make checks` |
+| SLVT share | 25% of cells | 10.6% lane, 17.4% shared, 7.9% top (routed) | runs/top_eco.rst, `make checks` |
+| utilization after routing | plan 54% lane, 52% shared, within 3 points | 58.1% lane (over; 54.0% at the outline of runs/lane_outline.rst, not yet taken), 53.7% shared | runs/top_eco.rst, `make checks` |
+| flat timing, routed views | setup and hold met | setup -73.4 ps at SS, hold -1.1 ps at FF (cross-partition, 1 endpoint) | runs/top_eco.rst, `make checks` |
+| top IR, own run with partition loads | 14.0 mV a rail | 27.0 mV VDD, 24.7 mV VSS | runs/top_eco.rst, `make ir-aec_top` |
+| top routed | no DRC, timing met | no router marker after the routed ECO, setup -73.4 ps at SS (34 endpoints, TNS -0.48 ns) | runs/top_eco.rst |
 | aec_lane routed and repaired | no DRC, timing met | 0 DRC, setup +4.7 ps at SS, hold +8.2 ps at FF, no slew miss | runs/partition_eco.rst, `signoff run signoff/aec_lane.toml` |
 | sign-off, aec_lane | SIGNOFF PASS | **SIGNOFF PASS** (27 groups passed) | runs/signoff.csv |
 | sign-off, aec_shared | SIGNOFF PASS | OPEN on slack (setup -48.6 ps at SS, hold -4.9 ps at FF), clocks (port skew 65.1 ps) and electrical (3 pins over slew) | runs/signoff.csv |
-| sign-off, aec_top | SIGNOFF PASS | open on slack (setup -39.9 ps, hold -2.3 ps), electrical (358 slew pins), clocks (one clock pin at TT), routing and drc (3 router markers), ir (7.1%) and levels (second routed pass); lvs, macros, structure and crossings pass | runs/signoff.csv, runs/top_route_2.rst |
+| sign-off, aec_top | SIGNOFF PASS | open on slack (setup -73.4 ps at SS, 34 endpoints), electrical (151 slew pins), ir (7.1%) and levels; hold, clocks, routing, drc, lvs, macros, structure and crossings pass after the routed ECO | runs/signoff.csv, runs/top_eco.rst |
 
 Figures come from the runs that the last column names, on the commit that added them; the own checks' clock
 figures use placement parasitics and the black-box partition views at the top, so they are estimates.
@@ -66,31 +66,34 @@ Closed:
 * Every level synthesises and places within the -45 ps target; `signoff run --early` passes on all three levels.
 * Scan is stitched at every level (16 chains) and the scan shift simulation pushes a pattern through every chain
   of the final netlists.
-* Every level has been routed to GDS once, and the partitions' routed ECO stage keeps the router's wiring
-  (runs/partition_eco.rst).
+* Every level has been routed to GDS once. The partitions' routed ECO stage repairs on their extraction and
+  routes again from the guides (runs/partition_eco.rst). The top's ECO stage repairs in two steps, each
+  extracting in a process of its own and routing only the nets that it changed (runs/top_eco.rst).
+* The top's routed ECO put the SRAM's clock 18.5 ps ahead of the strip's registers (80 ps before), moved
+  the one clock pin over the TT slew limit onto a leaf buffer, and left no router marker. Hold, output
+  setup, the shift mode, clock slew, routing and LVS pass in sign-off.
 
 Open (each with its figure in signoff/pending):
 
-* The top's second routed pass misses setup by 39.9 ps at SS (269 endpoints, mostly the register unit's
-  read multiplexer and the input beat register), output setup by 32.7 ps and hold by 2.3 ps at FF, and 358
-  pins are over the slew limit. The top is routed unrepaired from its resistance-aware global route (-26.8 ps):
-  repair there followed by an incremental route stopped on GRT-0183, and by a fresh route overflowed
-  (runs/top_route_2.rst). A routed ECO stage at the top is the next step.
-* Detailed routing of the top leaves 3 spacing markers beside the M5 supply straps at the strip's east end,
-  which DRC reads as M4.S.1; the mesh's M6 and M7 straps removed its M6.W.2 and V7.M7.EN.1 markers.
-* Routed, the H-tree taps spread 24.2 ps (20 allowed), and the top's SRAM is clocked 80 ps ahead of the
-  strip's registers instead of 35, so flat skew reads 163.2 ps; one clock pin is 2 ps over the clock slew
-  limit at TT.
-* IR at the top reads 7.1% (VDD) and 6.4% (VSS) in sign-off and 27.0 and 24.6 mV in our own run, worst inside
+* After its routed ECO the top misses setup by 73.4 ps at SS on 34 endpoints (TNS -0.48 ns, against
+  -39.9 ps, 269 endpoints and -4.0 ns before). The worst paths run from the error registers, whose SDFHx1
+  outputs drive long wires, into partial-sum registers that their leaf tree clocks 70 ps earlier. The
+  ECO's timing step sizes cells only, and 151 pins are still over the slew limit behind buffers that its
+  design step sized before their nets had parasitics (runs/top_eco.rst).
+* Flat skew reads 126.3 ps, from a lane SRAM to the shared partition's latest register, and flat hold
+  misses by 1.1 ps at FF on one crossing into the shared partition.
+* IR at the top reads 7.1% (VDD) and 6.4% (VSS) in sign-off and 27.0 and 24.7 mV in our own run, worst inside
   the shared partition, whose own grid is now the limit, against 2%.
 * The shared partition misses setup by 48.6 ps at its reference inputs, hold by 4.9 ps at FF, the slew
   limit on 3 pins and port-register skew (65.1 ps against 44.5) after its ECO; its tree spreads 94 ps.
 * The shared partition's floorplan check still fails on SRAM rows and halos (CI holds it to signoff/pending),
-  and the lane is at 58.1% utilization after routing, over its band by 0.1 point.
+  and the lane is at 58.1% utilization after routing, over its band by 0.1 point. An outline of
+  142.128 x 152.55 um routed at 54.0% in a build of its own (runs/lane_outline.rst) and waits for a run of
+  the top on it.
 * The model's ERLE-rise check misses (4.2 dB against 5 dB in 40 frames).
 * RTL freeze is not declared: the top's misses above are placement, repair, clock and grid work, but the top
-  has not yet met timing once, so an RTL change for the error path (a register stage between the error
-  registers and the egress buffer) is not ruled out.
+  has not yet met timing once, and its worst paths now start at the error registers, so an RTL change for
+  the error path (a register stage between the error registers and their sums) is not ruled out.
 
 ## Building and testing
 
@@ -114,6 +117,7 @@ Other targets:
 | `make place-aec_lane`, `place-aec_shared`, `place-aec_top` | placed databases under build/ |
 | `make route-NAME`, `final-NAME`, `abstract-NAME` | a partition's routed database, GDS and timing views (slow, typical, fast) |
 | `make eco-NAME` | a partition's routed ECO stage, which `final-NAME` runs (runs/partition_eco.rst) |
+| `make eco-aec_top` | the top's two-step routed ECO stage, which `final-aec_top` runs (runs/top_eco.rst) |
 | `make global-route-aec_top`, `final-aec_top` | the top through routing and GDS |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level, the own checks, the top's IR run and the scan shift simulation |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level under build/handoff |
