@@ -11,10 +11,22 @@ export PRE_CTS_TCL = $(PROJECT_HOME)/scripts/cts_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_HOME)/scripts/cts_finish.tcl
 
 # Both partitions are padded at the clk pin to one latency. The shared partition's own tree comes
-# to 287 ps at SS once its SRAMs are hung, so the lane is padded to 288 and the shared one is not
-# padded.
+# to about 253 ps at SS once its trunk is repeated and its SRAMs are hung, so it takes two pads.
 export CLOCK_LATENCY_PS = 288
 export SRAM_CLOCK_LEAD_PS = 30
+
+# SHARED PARTITION TREE
+# Its clk pin sits 141 um below the tree's root, and its top gate drove one 242 um net into sixteen
+# branch buffers at a buffer distance of 100 um, which spread its port registers over 46 ps. The
+# lane keeps the settings above.
+ifeq ($(DESIGN_NAME),aec_shared)
+export CTS_BUF_DISTANCE = 50
+export CLOCK_TRUNK_STEP_UM = 50
+export SRAM_CLOCK_AT_TAP = 1
+export CLOCK_UNGATED_TRIM = 1
+export CLOCK_PAD_PAIR = 1
+export INPUT_BUFFER_AT_PIN = 1
+endif
 
 # The tree step's own repair would time the ports against the ideal clock, so repair runs in
 # POST_CTS_TCL once the SDC has been read again on the built tree. The flow unsets SDC_FILE by then.

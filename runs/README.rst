@@ -66,7 +66,8 @@ routing), top_placement.rst (the top through detailed placement, its strip regio
 after it and the SRAM's pin access), top_route.rst (the top's scan, H-tree, global and detailed route,
 and the gathered read path and error tree), top_route_2.rst (the top's second pass: resistance-aware global
 route, the shared tap matched on the global routes, the M6 and M7 straps), top_eco.rst (the top's routed
-ECO stage and its sign-off), lane_outline.rst (the lane's outline at 54%, in a build of its own).
+ECO stage and its sign-off), lane_outline.rst (the lane's outline at 54%, in a build of its own), shared_clock.rst (the shared
+partition's balanced tree and input buffers, in a build of its own).
 signoff.csv (sign-off runs recorded with --record), mutants.rst (the surviving mutants), scan_shift.rst,
 own_checks.rst. Layout pictures: aec_lane_placed.png, aec_shared_placed.png, aec_top_placed.png,
 aec_lane_routed.png, aec_shared_routed.png, aec_top_routed.png. partition_eco.rst holds the partitions'

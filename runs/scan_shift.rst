@@ -100,6 +100,8 @@ The partitions' ECO adds buffers but no flop. The top's second routed pass was s
 netlists (``make scan-shift-aec_top SCAN_STAGE=6_final``, with the lane's and the shared partition's
 final netlists from their ECO stage): all 16 chains shifted through in 928 s, 4,066 clock cycles, with
 the same chain lengths. The partitions' own runs on their ECO netlists were not repeated.
+After the top's routed ECO (runs/top_eco.rst), which put hold buffers on scan inputs, the same run on the
+ECO'd top netlist shifted all 16 chains through in 907 s, with the same lengths and 4,066 clock cycles.
 
 The top holds 24,832 scan flops: four lanes of 3,969, the shared partition's 5,246 and its own 3,710.
 Every one lies on a chain.

@@ -103,6 +103,9 @@ The worst setup path after the ECO starts at an error register whose SDFHx1 outp
 Sizing alone cannot mend that wire, and the timing step's estimate (+10.4 ps with its 10 ps margin)
 did not hold once the resized cells' nets were routed again. Flat timing reads the same -73.4 ps.
 
+The scan shift simulation on the ECO'd netlist (``make scan-shift-aec_top SCAN_STAGE=6_final``) shifted
+all 16 chains through in 907 s.
+
 Not done
 ========
 
@@ -112,5 +115,4 @@ Not done
   registers' leaf. Neither was tried, and the timing step's sizing-only repair cannot add either.
 - A one-session repair that keeps the wiring (with the extraction in its own process) was not tried with
   buffering in the timing step, since the new nets would again be timed without parasitics.
-- The scan shift simulation was not run again on the ECO'd netlist, which has hold buffers on scan inputs.
 - IR is unchanged: the drop lies inside the shared partition's grid.

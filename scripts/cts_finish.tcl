@@ -10,14 +10,19 @@ proc mean_register_arrival {} {
   return [lindex [arrival_summary [register_clock_pins] slow] 2]
 }
 
+proc place_in_core {inst x y} {
+  set core [[ord::get_db_block] getCoreArea]
+  set master [$inst getMaster]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+}
+
 proc new_buffer {master_name name x y} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set inst [odb::dbInst_create $block $master $name]
-  set core [$block getCoreArea]
-  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
-  $inst setLocation $x $y
+  place_in_core $inst $x $y
   $inst setPlacementStatus PLACED
   return $inst
 }
@@ -25,6 +30,18 @@ proc new_buffer {master_name name x y} {
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The steps below that only the shared partition needs are off unless its settings name them.
+proc setting {name} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return ""
+}
+
+proc enabled {name} {
+  return [expr {[setting $name] eq "1"}]
 }
 
 # TREE NETS
@@ -100,6 +117,71 @@ foreach iterm [$clock_net getITerms] {
 [$pin_buffer findITerm Y] connect $pin_net
 estimate_parasitics -placement
 
+# TRUNK
+# The tree's root stands at the middle of its sinks, 140 um from the pin buffer in the shared
+# partition. Unrepeated, that wire was estimated at 31 ps and came to 70 ps once routed, while the
+# ungated registers' delay line beside it did not move, so they ended 60 ps ahead of the rest. The
+# trunk is repeated every CLOCK_TRUNK_STEP_UM instead. The tree's single-fanout buffers between the
+# root and the first clock gate only re-drive a few microns of wire, so they are taken out.
+if {[setting CLOCK_TRUNK_STEP_UM] ne ""} {
+  set trunk_step $::env(CLOCK_TRUNK_STEP_UM)
+  lassign [pin_centre [$pin_buffer findITerm Y]] pin_buffer_x pin_buffer_y
+  foreach load [$pin_net getITerms] {
+    if {[$load getInst] eq $pin_buffer} continue
+    lassign [pin_centre $load] load_x load_y
+    set distance [expr {(abs($load_x - $pin_buffer_x) + abs($load_y - $pin_buffer_y)) / double($dbu)}]
+    if {$distance < $trunk_step} continue
+
+    set sink $load
+    while {1} {
+      set inst [$sink getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} break
+      set output [[$inst findITerm Y] getNet]
+      set loads [lsearch -all -inline -not -exact [$output getITerms] [$inst findITerm Y]]
+      if {[llength $loads] != 1} break
+      set next [lindex $loads 0]
+      $sink disconnect
+      [$inst findITerm Y] disconnect
+      $next disconnect
+      puts "cts: trunk buffer [$inst getName] taken out"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      set sink $next
+    }
+    if {[$sink getNet] eq "NULL"} {
+      $sink connect $pin_net
+    }
+
+    set count [expr {int(ceil($distance / $trunk_step)) - 1}]
+    set driven $sink
+    for {set index $count} {$index >= 1} {incr index -1} {
+      set fraction [expr {double($index) / ($count + 1)}]
+      set x [expr {round($pin_buffer_x + $fraction * ($load_x - $pin_buffer_x))}]
+      set y [expr {round($pin_buffer_y + $fraction * ($load_y - $pin_buffer_y))}]
+      set repeater [new_buffer $::env(CLOCK_PIN_BUFFER) clock_trunk_$index $x $y]
+      set trunk_net [odb::dbNet_create $block clock_trunk_${index}_net]
+      $trunk_net setSigType CLOCK
+      $driven disconnect
+      $driven connect $trunk_net
+      [$repeater findITerm Y] connect $trunk_net
+      [$repeater findITerm A] connect $pin_net
+      set driven [$repeater findITerm A]
+    }
+    puts [format "cts: trunk of %.0f um to %s, %d repeaters" $distance [[$sink getInst] getName] $count]
+  }
+  estimate_parasitics -placement
+}
+
+# With SRAM_CLOCK_AT_TAP an SRAM's buffer stands at the tree pin that it taps, so the tree net
+# carries only a pin and the long wire to the SRAM hangs on the buffer. Standing next to the SRAM,
+# the shared partition's buffers put up to 60 um of wire each on the tree's upper nets, which moved
+# the registers' mean by 35 ps.
+proc tap_place {buffer taps net} {
+  if {![enabled SRAM_CLOCK_AT_TAP]} return
+  lassign [dict get $taps [$net getName]] x y
+  place_in_core $buffer $x $y
+}
+
 # SRAM CLOCK PINS
 # Each SRAM gets a buffer of its own next to its clock pin, fed from the tree net that brings its
 # arrival nearest SRAM_CLOCK_LEAD_PS ahead of the registers' mean. The fakerams need 50 ps of hold,
@@ -130,6 +212,7 @@ dict for {sram_name net_name} $::sram_clock_nets {
   # loads the net and moves its registers, so nets within 60 um are tried first, and the rest only
   # when none of those comes within 10 ps.
   set candidates {}
+  set taps {}
   foreach net [tree_nets [$block findNet $net_name]] {
     if {[string match sram_clock_* [$net getName]]} continue
     set nearest {}
@@ -143,6 +226,7 @@ dict for {sram_name net_name} $::sram_clock_nets {
     lassign $nearest distance iterm
     set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     lappend candidates [list $net [arrival_ps $pin slow] $distance]
+    dict set taps [$net getName] [pin_centre $iterm]
   }
 
   set buffer [new_buffer $sram_buffer sram_clock_[regsub -all {\W} $sram_name _] $buffer_x $pin_y]
@@ -170,6 +254,7 @@ dict for {sram_name net_name} $::sram_clock_nets {
     if {![llength $ranked]} continue
     lassign [lindex [lsort -real -index 0 $ranked] 0] score net predicted
     lappend tried $net
+    tap_place $buffer $taps $net
     [$buffer findITerm A] connect $net
     estimate_parasitics -placement
     sta::worst_slack_cmd max
@@ -193,6 +278,7 @@ dict for {sram_name net_name} $::sram_clock_nets {
   set master_name $sram_buffer
   foreach {net_tried arrival_tried} $early {
     if {$arrival_tried <= $sram_target && $sram_target - $arrival_tried < $error + 25.0} {
+      tap_place $buffer $taps $net_tried
       [$buffer findITerm A] connect $net_tried
       foreach slower $slower_buffers {
         $buffer swapMaster [[ord::get_db] findMaster $slower]
@@ -212,11 +298,125 @@ dict for {sram_name net_name} $::sram_clock_nets {
     }
   }
   $buffer swapMaster [[ord::get_db] findMaster $master_name]
+  tap_place $buffer $taps $net
   [$buffer findITerm A] connect $net
   puts [format "cts: %s on %s by %s, %.1f ps, %.1f ps ahead" $sram_name [$net getName] $master_name \
     $arrival [expr {$register_mean - $arrival}]]
 }
 global_connect
+
+# UNGATED REGISTERS
+# The few registers that no clock gate drives hang on a delay line from the pin buffer, which the
+# tree builder sizes against its own estimate of the gated branches. With CLOCK_UNGATED_TRIM the
+# line is lengthened or shortened here until their mean meets the registers' mean, and its first
+# buffer is then sized to close the rest.
+proc clock_path {pin} {
+  set gates 0
+  set buffers 0
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver $term }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      incr gates
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      incr buffers
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  return [list $gates $buffers]
+}
+
+proc ungated_pins {} {
+  set pins {}
+  foreach pin [register_clock_pins] {
+    if {[lindex [clock_path $pin] 0] == 0} { lappend pins $pin }
+  }
+  return $pins
+}
+
+proc ungated_error {pins} {
+  sta::worst_slack_cmd max
+  set all [lindex [arrival_summary [register_clock_pins] slow] 2]
+  return [expr {$all - [lindex [arrival_summary $pins slow] 2]}]
+}
+
+set ungated {}
+if {[enabled CLOCK_UNGATED_TRIM]} {
+  set ungated [ungated_pins]
+}
+if {[llength $ungated]} {
+  set head_iterm {}
+  foreach load [$pin_net getITerms] {
+    set inst [$load getInst]
+    if {$inst eq $pin_buffer || ![string match BUF* [[$inst getMaster] getName]]} continue
+    if {[string match clock_trunk_* [$inst getName]]} continue
+    lappend head_iterm $load
+  }
+  if {[llength $head_iterm] != 1} {
+    error "cts: expected one delay line on the pin net, found [llength $head_iterm]"
+  }
+  set head_iterm [lindex $head_iterm 0]
+  set error [ungated_error $ungated]
+  puts [format "cts: %d ungated registers %.1f ps ahead of the mean" [llength $ungated] $error]
+
+  # whole stages
+  set line_buffers 0
+  while {$error > 10.0 && $line_buffers < 12} {
+    set head [$head_iterm getInst]
+    lassign [pin_centre $head_iterm] x y
+    set line_buffer [new_buffer $::env(CLOCK_PIN_BUFFER) clock_line_$line_buffers $x $y]
+    set line_net [odb::dbNet_create $block clock_line_${line_buffers}_net]
+    $line_net setSigType CLOCK
+    $head_iterm disconnect
+    $head_iterm connect $line_net
+    [$line_buffer findITerm Y] connect $line_net
+    [$line_buffer findITerm A] connect $pin_net
+    set head_iterm [$line_buffer findITerm A]
+    incr line_buffers
+    estimate_parasitics -placement
+    set error [ungated_error $ungated]
+  }
+  while {$error < -10.0} {
+    set head [$head_iterm getInst]
+    set output [[$head findITerm Y] getNet]
+    set loads [lsearch -all -inline -not -exact [$output getITerms] [$head findITerm Y]]
+    if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} break
+    set next [lindex $loads 0]
+    $head_iterm disconnect
+    [$head findITerm Y] disconnect
+    $next disconnect
+    odb::dbInst_destroy $head
+    odb::dbNet_destroy $output
+    $next connect $pin_net
+    set head_iterm $next
+    estimate_parasitics -placement
+    set error [ungated_error $ungated]
+    puts [format "cts: delay line stage taken out, %.1f ps" $error]
+  }
+
+  # last part of a stage
+  set head [$head_iterm getInst]
+  set best [list [expr {abs($error)}] [[$head getMaster] getName] $error]
+  foreach master_name {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+      BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R} {
+    $head swapMaster [[ord::get_db] findMaster $master_name]
+    estimate_parasitics -placement
+    set trial [ungated_error $ungated]
+    if {abs($trial) < [lindex $best 0]} {
+      set best [list [expr {abs($trial)}] $master_name $trial]
+    }
+  }
+  $head swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+  estimate_parasitics -placement
+  puts [format "cts: delay line head %s by %s, ungated registers %.1f ps from the mean" [$head getName] \
+    [lindex $best 1] [lindex $best 2]]
+}
 
 # LATENCY PADDING
 # Buffers between the clk pin and the root bring the registers' mean to CLOCK_LATENCY_PS, so that
@@ -263,8 +463,64 @@ while {$::env(CLOCK_LATENCY_PS) - $mean > 2.0 && $pads < 16} {
   }
   set mean $trial
 }
+
+# The loop sizes only the newest pad, and with the one before it fixed the shared partition came
+# no nearer than 5 ps over the target. With CLOCK_PAD_PAIR the last two pads are sized together.
+if {[enabled CLOCK_PAD_PAIR] && $pads >= 2} {
+  set previous [$block findInst clock_pad_[expr {$pads - 2}]]
+  set last [$block findInst clock_pad_[expr {$pads - 1}]]
+  set best {}
+  foreach previous_master $pad_masters {
+    foreach last_master $pad_masters {
+      $previous swapMaster [[ord::get_db] findMaster $previous_master]
+      $last swapMaster [[ord::get_db] findMaster $last_master]
+      estimate_parasitics -placement
+      set trial [mean_register_arrival]
+      set error [expr {abs($::env(CLOCK_LATENCY_PS) - $trial)}]
+      if {![llength $best] || $error < [lindex $best 0]} {
+        set best [list $error $previous_master $last_master $trial]
+      }
+    }
+  }
+  lassign $best error previous_master last_master mean
+  $previous swapMaster [[ord::get_db] findMaster $previous_master]
+  $last swapMaster [[ord::get_db] findMaster $last_master]
+  estimate_parasitics -placement
+}
 global_connect
 puts [format "cts: %d pad buffers, register mean %.1f ps" $pads $mean]
+
+# INPUT BUFFERS
+# The placer leaves an input's buffer beside the registers it feeds, in the shared partition up to
+# 185 um from the pin, and the port's own driver then drives that wire (refin_ref lost 158 ps so).
+# With INPUT_BUFFER_AT_PIN each input's first buffer is moved to its pin before the repair below,
+# which can then size and buffer the wire behind it.
+if {[enabled INPUT_BUFFER_AT_PIN]} {
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getName] eq "clk"} continue
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} {
+      puts "cts: input [$bterm getName] drives [llength $loads] pins, not moved"
+      continue
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      puts "cts: input [$bterm getName] drives [$inst getName], not moved"
+      continue
+    }
+    lassign [pin_centre [lindex [$bterm getBPins] 0]] pin_x pin_y
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    if {$distance < 5.0} continue
+    place_in_core $inst $pin_x $pin_y
+    incr moved
+    puts [format "cts: input %s buffer %s moved %.1f um to its pin" [$bterm getName] [$inst getName] $distance]
+  }
+  puts "cts: $moved input buffers moved to their pins"
+}
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

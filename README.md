@@ -33,7 +33,7 @@ them.
 | cells after synthesis, aec_lane (estimate 19,000) | 57,000 (1.5 x 38,000) | 37,400 | build log, synth_stat |
 | cells after synthesis, aec_shared (estimate 22,000) | 66,000 (1.5 x 44,000) | 58,884 | build log, synth_stat |
 | cells after synthesis, aec_top own (estimate 12,000) | 36,000 (1.5 x 24,000) | 23,401 | build log, synth_stat |
-| scan chains | 16 at the top, every chain shifts | 16 of 16 shift through (final netlists, second routed top) | runs/scan_shift.rst, `make scan-shift-aec_top` |
+| scan chains | 16 at the top, every chain shifts | 16 of 16 shift through (final netlists, ECO'd top) | runs/scan_shift.rst, `make scan-shift-aec_top` |
 | H-tree tap spread at SS | 20 ps | 18.3 ps routed after the top's ECO (24.2 ps before) | runs/top_eco.rst, `make checks` |
 | partition tree latency | 280 ps within 15 ps | routed means 270.5 ps (lane), 326.5 ps (shared), not met | reports/6_final_insertion.rpt |
 | clock insertion, flat, derated | 595 ps | 559.3 ps on the routed views | runs/top_eco.rst, `make checks` |
@@ -86,6 +86,11 @@ Open (each with its figure in signoff/pending):
   the shared partition, whose own grid is now the limit, against 2%.
 * The shared partition misses setup by 48.6 ps at its reference inputs, hold by 4.9 ps at FF, the slew
   limit on 3 pins and port-register skew (65.1 ps against 44.5) after its ECO; its tree spreads 94 ps.
+  The clock tree step now repeats its trunk, buffers the net below its top gate, taps the SRAMs at the
+  tree and moves input buffers to their pins (shared partition only). In a build of its own that gave
+  port-register skew 18.6 ps, a mean of 293.0 ps, no slew miss and hold met after one ECO round, with
+  setup at -99.5 ps on input paths that the ECO's hold buffers lengthened (runs/shared_clock.rst). The main
+  build and the top are not yet rebuilt on it.
 * The shared partition's floorplan check still fails on SRAM rows and halos (CI holds it to signoff/pending),
   and the lane is at 58.1% utilization after routing, over its band by 0.1 point. An outline of
   142.128 x 152.55 um routed at 54.0% in a build of its own (runs/lane_outline.rst) and waits for a run of
