@@ -70,9 +70,9 @@ module aec_errsum
   end
 
   // TREE
-  // The first cycle reduces the eight errors to a sum word and a carry word and adds their low
-  // bits, and the second cycle adds the upper bits. The 35-bit sum never wraps, so the words
-  // are exact modulo 2^35.
+  // The first cycle reduces the eight errors to a sum word and a carry word in carry-save form, and
+  // the second cycle adds the two words. The 35-bit sum never wraps, so it is exact modulo 2^35, and
+  // the average keeps its bits 34 to 3 (E_avg = sum / 8).
   localparam int SUM_BITS = 35;
 
   typedef logic [SUM_BITS-1:0] sum_t;
@@ -89,13 +89,19 @@ module aec_errsum
     return ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
-  function automatic logic [2*SUM_BITS-1:0] compress(input logic [MICS-1:0][31:0] error);
+  typedef struct packed {
+    sum_t carry;
+    sum_t sum;
+  } partial_t;
+
+  function automatic partial_t compress(input logic [MICS-1:0][31:0] error);
     sum_t level1_sum [2];
     sum_t level1_carry [2];
     sum_t level2_sum [2];
     sum_t level2_carry [2];
     sum_t level3_sum;
     sum_t level3_carry;
+    partial_t result;
     level1_sum[0] = full_add_sum(widen(error[0]), widen(error[1]), widen(error[2]));
     level1_carry[0] = full_add_carry(widen(error[0]), widen(error[1]), widen(error[2]));
     level1_sum[1] = full_add_sum(widen(error[3]), widen(error[4]), widen(error[5]));
@@ -109,44 +115,16 @@ module aec_errsum
     level3_sum = full_add_sum(level2_sum[0], level2_carry[0], level2_sum[1]);
     level3_carry = full_add_carry(level2_sum[0], level2_carry[0], level2_sum[1]);
 
-    return {full_add_carry(level3_sum, level3_carry, level2_carry[1]),
-            full_add_sum(level3_sum, level3_carry, level2_carry[1])};
-  endfunction
-
-  localparam int LOW_BITS = 12;
-
-  typedef struct packed {
-    logic [SUM_BITS-1:LOW_BITS] sum;
-    logic [SUM_BITS-1:LOW_BITS] carry;
-    logic [LOW_BITS-1:3]        low;
-    logic                       low_carry;
-  } partial_t;
-
-  function automatic partial_t reduce(input logic [MICS-1:0][31:0] error);
-    logic [2*SUM_BITS-1:0] words;
-    sum_t                  sum_word;
-    sum_t                  carry_word;
-    logic [LOW_BITS:0]     low_total;
-    partial_t              result;
-
-    words = compress(error);
-    sum_word = words[SUM_BITS-1:0];
-    carry_word = words[2*SUM_BITS-1:SUM_BITS];
-
-    low_total = {1'b0, sum_word[LOW_BITS-1:0]} + {1'b0, carry_word[LOW_BITS-1:0]};
-
-    result.sum = sum_word[SUM_BITS-1:LOW_BITS];
-    result.carry = carry_word[SUM_BITS-1:LOW_BITS];
-    result.low = low_total[LOW_BITS-1:3];
-    result.low_carry = low_total[LOW_BITS];
+    result.carry = full_add_carry(level3_sum, level3_carry, level2_carry[1]);
+    result.sum = full_add_sum(level3_sum, level3_carry, level2_carry[1]);
     return result;
   endfunction
 
-  logic                       partial_valid;
-  partial_t                   partial_i;
-  partial_t                   partial_q;
-  logic [SUM_BITS-1:LOW_BITS] total_i;
-  logic [SUM_BITS-1:LOW_BITS] total_q;
+  logic     partial_valid;
+  partial_t partial_i;
+  partial_t partial_q;
+  sum_t     total_i;
+  sum_t     total_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -158,13 +136,13 @@ module aec_errsum
 
   always_ff @(posedge clk) begin
     if (error_valid) begin
-      partial_i <= reduce(error_i);
-      partial_q <= reduce(error_q);
+      partial_i <= compress(error_i);
+      partial_q <= compress(error_q);
     end
   end
 
-  assign total_i = partial_i.sum + partial_i.carry + {{(SUM_BITS - LOW_BITS - 1){1'b0}}, partial_i.low_carry};
-  assign total_q = partial_q.sum + partial_q.carry + {{(SUM_BITS - LOW_BITS - 1){1'b0}}, partial_q.low_carry};
+  assign total_i = partial_i.sum + partial_i.carry;
+  assign total_q = partial_q.sum + partial_q.carry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -176,7 +154,7 @@ module aec_errsum
 
   always_ff @(posedge clk) begin
     if (partial_valid) begin
-      avg_data <= {total_q, partial_q.low, total_i, partial_i.low};
+      avg_data <= {total_q[SUM_BITS-1:3], total_i[SUM_BITS-1:3]};
     end
   end
 
