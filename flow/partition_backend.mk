@@ -18,14 +18,15 @@ $(BUILD)/%/stamps/grt: $(BUILD)/%/results/4_cts.odb FORCE
 $(BUILD)/%/stamps/route: $(BUILD)/%/results/5_1_grt.odb FORCE
 	$(call write_stamp,$@,$<)
 
-$(BUILD)/%/stamps/eco: $(BUILD)/%/results/5_3_fillcell.odb FORCE
-	$(call write_stamp,$@,$< designs/partition_eco.mk $(BACKEND_SCRIPTS) scripts/eco.tcl)
 
 $(BUILD)/%/stamps/final: $(BUILD)/%/results/5_route.odb FORCE
 	$(call write_stamp,$@,$< scripts/route_final_report.tcl)
 
+# The abstract gives each supply strap as rectangles of at most this length (scripts/abstract.tcl).
+SUPPLY_PIN_PIECE_UM = 5.4
 $(BUILD)/%/stamps/abstract: $(BUILD)/%/results/6_final.odb FORCE
-	$(call write_stamp,$@,$< constraints/$*.sdc scripts/abstract.tcl designs/partition_backend.mk)
+	@echo 'SUPPLY_PIN_PIECE_UM=$(SUPPLY_PIN_PIECE_UM)' > $(BUILD)/$*/stamps/abstract_args
+	$(call write_stamp,$@,$< $(BUILD)/$*/stamps/abstract_args constraints/$*.sdc scripts/abstract.tcl designs/partition_backend.mk)
 
 # STAGES
 $(BUILD)/%/results/4_cts.odb: $(BUILD)/%/stamps/cts
@@ -39,14 +40,33 @@ $(BUILD)/%/results/5_1_grt.odb: $(BUILD)/%/stamps/grt
 $(BUILD)/%/results/5_3_fillcell.odb: $(BUILD)/%/stamps/route
 	$(call orfs,$*) do-5_2_route do-5_3_fillcell
 
-# Hold, slew and setup repair on the routed database's own extraction. The final stage reads
-# 5_route.odb, which is the repaired database.
-$(BUILD)/%/results/5_4_eco.odb: $(BUILD)/%/stamps/eco
-	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+# ECO
+# Each step of a partition's ECO_STEPS_NAME repairs on its input's own extraction and writes
+# 5_4_eco_N.odb. The final stage reads 5_route.odb, which is the last step's database.
+eco_args = ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DRT_ITERATIONS=$(ECO_DRT_ITERATIONS)
+ECO_SCRIPTS = $(BACKEND_SCRIPTS) scripts/eco.tcl scripts/extract.tcl
+eco_input = $(if $(filter 1,$(1)),5_3_fillcell,5_4_eco_$(shell expr $(1) - 1))
 
-$(BUILD)/%/results/5_route.odb: $(BUILD)/%/results/5_4_eco.odb
-	cp $< $@
-	$(call orfs,$*) do-5_route.sdc
+define eco_step
+$$(BUILD)/$(1)/stamps/eco_$(2): $$(BUILD)/$(1)/results/$(call eco_input,$(2)).odb FORCE
+	@mkdir -p $$(dir $$@)
+	@echo "ECO_REPAIR=$(word $(2),$(ECO_STEPS_$(1))) $$(call eco_args,$(1))" > $$@_args
+	$$(call write_stamp,$$@,$$< $$@_args $$(ECO_SCRIPTS))
+
+$$(BUILD)/$(1)/results/5_4_eco_$(2).odb: $$(BUILD)/$(1)/stamps/eco_$(2)
+	$$(call orfs,$(1)) $$(call eco_args,$(1)) ECO_INPUT=$(call eco_input,$(2)) ECO_OUTPUT=5_4_eco_$(2) \
+	  ECO_REPAIR=$(word $(2),$(ECO_STEPS_$(1))) run RUN_SCRIPT=$$(CURDIR)/scripts/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco_$(2)
+endef
+
+define eco_rules
+$(foreach step,$(shell seq $(words $(ECO_STEPS_$(1)))),$(eval $(call eco_step,$(1),$(step))))
+$$(BUILD)/$(1)/results/5_route.odb: $$(BUILD)/$(1)/results/5_4_eco_$(words $(ECO_STEPS_$(1))).odb
+	cp $$< $$@
+	$$(call orfs,$(1)) do-5_route.sdc
+endef
+$(foreach partition,$(PARTITIONS),$(eval $(call eco_rules,$(partition))))
 
 $(BUILD)/%/results/6_final.odb: $(BUILD)/%/stamps/final
 	$(call orfs,$*) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
@@ -65,7 +85,8 @@ $(addprefix eco-case-,$(ECO_CASES)): eco-case-%: $(BUILD)/aec_lane/results/5_3_f
 	rm -rf $(BUILD)/eco_cases/$*
 	mkdir -p $(BUILD)/eco_cases/$*/results
 	ln -s $(abspath $<) $(abspath $(BUILD))/aec_lane/results/5_1_grt.sdc $(BUILD)/eco_cases/$*/results/
-	if $(call orfs,aec_lane) run RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
+	if $(call orfs,aec_lane) $(call eco_args,aec_lane) ECO_INPUT=5_3_fillcell ECO_OUTPUT=eco_case ECO_REPAIR=design \
+	    run RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
 	    RESULTS_DIR=$(abspath $(BUILD))/eco_cases/$*/results LOG_DIR=$(abspath $(BUILD))/eco_cases/$* \
 	    REPORTS_DIR=$(abspath $(BUILD))/eco_cases/$* OBJECTS_DIR=$(abspath $(BUILD))/eco_cases/$* \
 	    $$(cat tests/cases/$*/args) > /dev/null 2>&1; then \
@@ -79,7 +100,7 @@ $(addprefix eco-case-,$(ECO_CASES)): eco-case-%: $(BUILD)/aec_lane/results/5_3_f
 define abstract_rule
 $(BUILD)/$(1)/results/$(1).lef: $(BUILD)/$(1)/stamps/abstract
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_slow \
-	  CORNERS=slow VIEW_CORNER=slow
+	  CORNERS=slow VIEW_CORNER=slow SUPPLY_PIN_PIECE_UM=$(SUPPLY_PIN_PIECE_UM)
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_fast \
 	  CORNERS=fast VIEW_CORNER=fast
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_typ \
@@ -93,7 +114,7 @@ BACKEND_STAGES = cts grt route eco final gds abstract signoff routed-image
 $(addprefix cts-,$(PARTITIONS)): cts-%: $(BUILD)/%/results/4_cts.odb
 $(addprefix grt-,$(PARTITIONS)): grt-%: $(BUILD)/%/results/5_1_grt.odb
 $(addprefix route-,$(PARTITIONS)): route-%: $(BUILD)/%/results/5_3_fillcell.odb
-$(addprefix eco-,$(PARTITIONS)): eco-%: $(BUILD)/%/results/5_4_eco.odb
+$(addprefix eco-,$(PARTITIONS)): eco-%: $(BUILD)/%/results/5_route.odb
 $(addprefix final-,$(PARTITIONS)): final-%: $(BUILD)/%/results/6_final.gds
 $(addprefix gds-,$(PARTITIONS)): gds-%: $(BUILD)/%/results/6_final.gds
 $(foreach partition,$(PARTITIONS),$(eval abstract-$(partition): $(BUILD)/$(partition)/results/$(partition).lef))

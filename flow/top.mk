@@ -120,31 +120,33 @@ $(TOP_BUILD)/results/5_3_fillcell.odb: $(TOP_BUILD)/results/5_1_grt.odb
 	$(orfs_top) DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_ITERATIONS) do-5_2_route do-5_3_fillcell
 
 # ROUTED ECO
-# Two steps of repair on the routed top's own extraction (scripts/top/eco.tcl), each routing only the
-# nets that it changed. The first mends the SRAM's clock branch, stray clock sinks and the slew and
-# capacitance limits, the second repairs setup by sizing and then hold, on the first step's
-# extraction. Slew and capacitance margins are in percent of the limit, setup and hold margins in ps,
-# and the stray sink threshold is a clock pin's slew at SS.
+# Steps of repair on the routed top's own extraction (scripts/top/eco.tcl), each in its own session
+# and each routing only the nets that it changed. A design step mends the SRAM's clock branch, stray
+# clock sinks and the slew and capacitance limits; a timing step repairs setup by sizing and then
+# hold, on the step before's extraction. Slew and capacitance margins are in percent of the limit,
+# setup and hold margins in ps, and the stray sink threshold is a clock pin's slew at SS.
+TOP_ECO_STEPS = design timing
 TOP_ECO_ARGS = ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=12 ECO_CLOCK_SINK_SLEW_PS=60 \
 	ECO_DRT_ITERATIONS=20
-TOP_ECO_SCRIPTS = scripts/top/eco.tcl scripts/top/extract.tcl scripts/top/clock_common.tcl \
+TOP_ECO_SCRIPTS = scripts/top/eco.tcl scripts/extract.tcl scripts/top/clock_common.tcl \
 	scripts/top/global_route_pre.tcl scripts/partition_reports.tcl
-$(TOP_BUILD)/stamps/eco: $(TOP_BUILD)/results/5_3_fillcell.odb FORCE
-	@echo '$(TOP_ECO_ARGS)' > $(TOP_BUILD)/stamps/eco_args
-	$(call write_stamp,$@,$< $(TOP_BUILD)/stamps/eco_args $(TOP_ECO_SCRIPTS))
+top_eco_input = $(if $(filter 1,$(1)),5_3_fillcell,5_4_eco_$(shell expr $(1) - 1))
+TOP_ECO_LAST = 5_4_eco_$(words $(TOP_ECO_STEPS))
 
-$(TOP_BUILD)/results/5_4_eco.odb: $(TOP_BUILD)/stamps/eco
-	$(orfs_top) $(TOP_ECO_ARGS) ECO_INPUT=5_3_fillcell ECO_OUTPUT=5_4_eco ECO_REPAIR=design \
-	  run RUN_SCRIPT=$(CURDIR)/scripts/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+define top_eco_step
+$$(TOP_BUILD)/stamps/eco_$(1): $$(TOP_BUILD)/results/$(call top_eco_input,$(1)).odb FORCE
+	@mkdir -p $$(dir $$@)
+	@echo '$$(TOP_ECO_STEPS) $$(TOP_ECO_ARGS)' > $$(TOP_BUILD)/stamps/eco_args
+	$$(call write_stamp,$$@,$$< $$(TOP_BUILD)/stamps/eco_args $$(TOP_ECO_SCRIPTS))
 
-$(TOP_BUILD)/stamps/eco_2: $(TOP_BUILD)/results/5_4_eco.odb FORCE
-	$(call write_stamp,$@,$< $(TOP_BUILD)/stamps/eco_args $(TOP_ECO_SCRIPTS))
+$$(TOP_BUILD)/results/5_4_eco_$(1).odb: $$(TOP_BUILD)/stamps/eco_$(1)
+	$$(orfs_top) $$(TOP_ECO_ARGS) ECO_INPUT=$(call top_eco_input,$(1)) ECO_OUTPUT=5_4_eco_$(1) \
+	  ECO_REPAIR=$(word $(1),$(TOP_ECO_STEPS)) run RUN_SCRIPT=$$(CURDIR)/scripts/top/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco_$(1)
+endef
+$(foreach step,$(shell seq $(words $(TOP_ECO_STEPS))),$(eval $(call top_eco_step,$(step))))
 
-$(TOP_BUILD)/results/5_5_eco.odb: $(TOP_BUILD)/stamps/eco_2
-	$(orfs_top) $(TOP_ECO_ARGS) ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco ECO_REPAIR=timing \
-	  run RUN_SCRIPT=$(CURDIR)/scripts/top/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
-
-$(TOP_BUILD)/results/5_route.odb: $(TOP_BUILD)/results/5_5_eco.odb
+$(TOP_BUILD)/results/5_route.odb: $(TOP_BUILD)/results/$(TOP_ECO_LAST).odb
 	cp $< $@
 	$(orfs_top) do-5_route.sdc
 
@@ -162,7 +164,7 @@ place-aec_top: $(TOP_BUILD)/results/3_place.odb
 cts-aec_top: $(TOP_BUILD)/results/4_cts.odb
 global-route-aec_top: $(TOP_BUILD)/results/5_1_grt.odb
 route-aec_top: $(TOP_BUILD)/results/5_3_fillcell.odb
-eco-aec_top: $(TOP_BUILD)/results/5_5_eco.odb
+eco-aec_top: $(TOP_BUILD)/results/5_route.odb
 final-aec_top: $(TOP_BUILD)/results/6_final.odb
 
 # PLACED TIMING

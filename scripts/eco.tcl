@@ -1,7 +1,21 @@
+# PARTITION ECO STEP
+# One step of repair on the routed partition's own extraction. ECO_INPUT names the database that the
+# step starts from and ECO_OUTPUT the one it writes, ECO_REPAIR what it repairs:
+#   design  slew, capacitance and fanout (repair_design)
+#   timing  setup by sizing alone, then hold
+#   setup   setup with buffering allowed, then hold
+#   all     design, then timing, in one session
+# Each step legalises only the cells that it added or resized, and then routes every signal net
+# again from the guides, which the incremental global route has brought up to date.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
-source [file join [file dirname [info script]] partition_reports.tcl]
+load_design $::env(ECO_INPUT).odb 5_1_grt.sdc
+set script_dir [file dirname [info script]]
+source [file join $script_dir partition_reports.tcl]
 
+if {[lsearch -exact {design timing setup all} $::env(ECO_REPAIR)] < 0} {
+  error "ECO_REPAIR is $::env(ECO_REPAIR), not design, timing, setup or all"
+}
+set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
@@ -10,15 +24,21 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
 # PARASITICS
-# ASAP7 has one rule set, so both corners read the same extraction.
-define_process_corner -ext_model_index 0 X
-
-proc read_extraction {} {
-  set spef $::env(RESULTS_DIR)/5_4_eco.spef
-  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-  log_cmd write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+# Extraction orders every wire of the database afresh and drops the router's patches (the M2
+# rectangles that meet the minimum area), after which the router reads the kept nets as broken. Each
+# extraction therefore runs in a process of its own on the database as written. ASAP7 has one rule
+# set, so both corners read the same file.
+proc read_extraction {stem} {
+  set ::env(ECO_EXTRACT_DB) $::env(RESULTS_DIR)/$stem.odb
+  set ::env(ECO_EXTRACT_SPEF) $::env(RESULTS_DIR)/$stem.spef
+  file delete $::env(ECO_EXTRACT_SPEF)
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit [file join $::script_dir extract.tcl] \
+    > $::env(LOG_DIR)/${stem}_extract.log 2>@1
+  if {![file exists $::env(ECO_EXTRACT_SPEF)]} {
+    error "extraction of $stem.odb wrote no SPEF (see $::env(LOG_DIR)/${stem}_extract.log)"
+  }
+  read_spef -corner slow $::env(ECO_EXTRACT_SPEF)
+  read_spef -corner fast $::env(ECO_EXTRACT_SPEF)
 }
 
 # FIGURES
@@ -49,7 +69,6 @@ proc limit_summary {scene} {
     if {$worst eq ""} {
       error "report_check_types gave no max $check row at $scene"
     }
-    dict set ::limit_violators $scene $check $count
     lassign $worst - pin limit value slack
     puts [format "%-5s max %-11s worst %s of %s on %s, slack %s, violators %d" $scene $check \
       $value $limit $pin $slack $count]
@@ -66,23 +85,6 @@ proc figures {label} {
   foreach scene {slow fast} {
     limit_summary $scene
   }
-}
-
-proc worst_slack {scene side} {
-  set paths [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1]
-  return [expr {[llength $paths] ? [sta::time_sta_ui [[lindex $paths 0] slack]] : 1e30}]
-}
-
-proc timing_clean {} {
-  foreach scene {slow fast} {
-    foreach side {max min} {
-      if {[worst_slack $scene $side] < 0} { return 0 }
-    }
-    foreach check {slew capacitance} {
-      if {[dict get $::limit_violators $scene $check] > 0} { return 0 }
-    }
-  }
-  return 1
 }
 
 # SNAPSHOT
@@ -150,111 +152,140 @@ proc route_arguments {} {
   append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  return [concat $arguments -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+  return [concat $arguments -droute_end_iter $::env(ECO_DRT_ITERATIONS) \
+    -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbose 1]
 }
 
-# BEFORE
-# Extraction orders every wire again and drops the router's patches (the M2 rectangles that meet the
-# minimum area), so a database is only written ahead of an extraction. Until a round routes, the
-# stage's output is its input.
-file delete -force $::env(RESULTS_DIR)/5_4_eco.odb
-exec cp -L $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb
-read_extraction
-figures before
-
-# ROUNDS
-# Each round repairs on the last extraction, legalises what it changed, routes again and extracts
-# again. A further round runs only while a slack or a limit still fails.
-set block [ord::get_db_block]
-for {set round 1} {$round <= $::env(ECO_ROUNDS) && ![timing_clean]} {incr round} {
-  set start [clock seconds]
-  puts "ECO round $round"
-
-  log_cmd remove_fillers
-  set cells_before [cell_records]
-  set pins_before [net_pins]
-  log_cmd global_route -start_incremental
-
-  # Repair
-  # Nets that repair adds have no parasitics until the round's extraction (EST-0027), which
-  # makes their delay optimistic for setup. The setup margin covers them.
-  log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) \
-    -verbose
-  log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-  log_cmd repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) \
-    -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-
-  # Legalise new and resized cells
-  set changed [dict create]
-  foreach name [changed_cells $cells_before] {
-    dict set changed $name 1
-  }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+# A pin without an access point stops the router (DRT-1231), which this stage met on nets that no
+# edit had touched. That net's wires are cleared too and the router runs again.
+proc route_changed {} {
+  set block [ord::get_db_block]
+  set attempts 0
+  file delete $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt
+  while {1} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}[route_arguments]} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    incr attempts
+    if {$attempts > 5 || ![regexp {DRT-1231\] (?:Pin|Inst pin) (\S+)/(\S+) } $output -> inst_name term_name]} {
+      error "ECO detailed route: $message"
     }
-  }
-  log_cmd detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-  puts "ECO round $round: [dict size $changed] cells added or resized"
-
-  # Reroute
-  # The detailed router does not take the routed partition incrementally. With only the changed
-  # nets' guides it reached 496,247 violations at 30% of its first pass, and over the unchanged
-  # database it stopped on DRT-1231 at a pin that no edit had touched. So every signal wire is
-  # cleared and the router starts again from the guides, which the incremental global route
-  # has brought up to date for the changed nets.
-  set nets [changed_nets $cells_before $pins_before]
-  puts "ECO round $round: [llength $nets] nets changed"
-  log_cmd global_route -end_incremental \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+    puts "ECO: pin $inst_name/$term_name has no access point, [$net getName] is routed again"
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-
-  file delete $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-  log_cmd detailed_route {*}[route_arguments]
-
-  # Antennas
-  set iterations 0
-  while {[check_antennas] && $iterations < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
-    log_cmd detailed_route {*}[route_arguments]
-    incr iterations
-  }
-
-  if {![file exists $::env(REPORTS_DIR)/5_4_eco_drc.rpt]} {
+  if {![file exists $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt]} {
     error "detailed_route wrote no DRC report"
   }
-  set violations [drt::detailed_route_num_drvs]
-  if {$violations > 0} {
-    error "$violations DRC violations after the ECO's detailed route\
-      (see $::env(REPORTS_DIR)/5_4_eco_drc.rpt)"
-  }
-  if {![design_is_routed]} {
-    error "unrouted nets after the ECO's detailed route"
-  }
-
-  # Refill
-  log_cmd filler_placement $::env(FILL_CELLS)
-  check_placement
-  global_connect
-  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-
-  read_extraction
-  figures "after round $round"
-  puts "ECO round $round took [expr {[clock seconds] - $start}] s"
 }
 
-if {![timing_clean]} {
-  puts "ECO left a slack or a pin limit failing after [expr {$round - 1}] rounds"
+# BEFORE
+file delete -force $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+read_extraction $::env(ECO_INPUT)
+figures before
+set start [clock seconds]
+
+log_cmd remove_fillers
+set cells_before [cell_records]
+set pins_before [net_pins]
+
+# The incremental global route can stop on GRT-0183 (heap underflow), whose known cause is the tree's
+# non-default rules, so they are taken off the clock nets for the global route and given back before
+# the detailed route.
+set rules {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend rules $net [$net getNonDefaultRule]
+    $net setNonDefaultRule NULL
+  }
 }
+log_cmd global_route -start_incremental
+
+# REPAIR
+# Nets that repair adds have no parasitics until the next step's extraction (EST-0027), so a step
+# that adds buffers is followed by one that reads them extracted. Sizing keeps every net and so its
+# extracted parasitics; hold buffers sit at their endpoints, where the wires are short.
+if {$::env(ECO_REPAIR) in {design all}} {
+  log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) \
+    -verbose
+}
+if {$::env(ECO_REPAIR) ne "design"} {
+  set sizing {}
+  if {$::env(ECO_REPAIR) in {timing all}} {
+    set sizing {-skip_buffering -skip_buffer_removal -skip_gate_cloning}
+  }
+  log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$sizing -verbose
+  log_cmd repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) \
+    -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
+
+# LEGALISE
+# Only new and resized cells may move.
+set changed [dict create]
+foreach name [changed_cells $cells_before] {
+  dict set changed $name 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+puts "ECO $::env(ECO_REPAIR): [dict size $changed] cells added, resized or moved"
+
+# REROUTE
+# Every signal net is routed again from its guides. Routing only the changed nets over the kept
+# wiring left markers that no edit had caused: on the lane, a plain detailed route of the routed
+# database as read back found 13 markers in its first pass and stopped on DRT-1231, and the first
+# design step (13 changed nets) stayed at 68 markers, shorts between clock nets and the supply rails
+# at their pin access, through 20 rounds and two more attempts that routed those nets again.
+set nets [changed_nets $cells_before $pins_before]
+puts "ECO $::env(ECO_REPAIR): [llength $nets] nets changed"
+log_cmd global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_congestion.rpt
+foreach {net rule} $rules {
+  $net setNonDefaultRule $rule
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+route_changed
+
+# Antennas
+set iterations 0
+while {[check_antennas] && $iterations < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  route_changed
+  incr iterations
+}
+
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0} {
+  error "$violations DRC violations after the ECO's detailed route\
+    (see $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt)"
+}
+if {![design_is_routed]} {
+  error "unrouted nets after the ECO's detailed route"
+}
+
+# REFILL
+log_cmd filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_antennas.log
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+
+read_extraction $::env(ECO_OUTPUT)
+figures after
+puts "ECO $::env(ECO_REPAIR) took [expr {[clock seconds] - $start}] s"

@@ -80,7 +80,8 @@ proc slack_summary {out scene side} {
   foreach end $ends {
     set total [expr {$total + [$end slack]}]
   }
-  set worst [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1]
+  # The worst over every path group, not the first group's worst.
+  set worst [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -sort_by_slack]
   set worst_slack [expr {[llength $worst] ? [sta::time_sta_ui [[lindex $worst 0] slack]] : "none"}]
   puts $out [format "%-5s %-5s worst %8s ps  total %10.1f ps  failing endpoints %d" $scene $side \
     $worst_slack [sta::time_sta_ui $total] [llength $ends]]

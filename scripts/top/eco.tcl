@@ -27,7 +27,7 @@ proc read_extraction {stem} {
   set ::env(ECO_EXTRACT_DB) $::env(RESULTS_DIR)/$stem.odb
   set ::env(ECO_EXTRACT_SPEF) $::env(RESULTS_DIR)/$stem.spef
   file delete $::env(ECO_EXTRACT_SPEF)
-  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit [file join $::script_dir extract.tcl] \
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit [file join $::script_dir .. extract.tcl] \
     > $::env(LOG_DIR)/${stem}_extract.log 2>@1
   read_spef -corner slow $::env(ECO_EXTRACT_SPEF)
   read_spef -corner fast $::env(ECO_EXTRACT_SPEF)
