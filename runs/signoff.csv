@@ -1,17 +1,17 @@
 name,figure,value
 aec_lane,bench_frame_cycles,4145
-aec_lane,cell_area_um2,5284.9
-aec_lane,core_area_um2,19561.7
-aec_lane,die_area_um2,20171.1
+aec_lane,cell_area_um2,5291.99
+aec_lane,core_area_um2,21049.8
+aec_lane,die_area_um2,21681.6
 aec_lane,excepted_endpoints,0
 aec_lane,exceptions,4
-aec_lane,hold_slack_ns,0.008175
+aec_lane,hold_slack_ns,0.007284
 aec_lane,period_ns,0.889
-aec_lane,power_mw,39.8209
-aec_lane,setup_slack_ns,0.004749
+aec_lane,power_mw,39.9427
+aec_lane,setup_slack_ns,0.001665
 aec_lane,synth_cells,37667
 aec_lane,timed_endpoints,17520
-aec_lane,wire_length_um,273456
+aec_lane,wire_length_um,282050
 aec_shared,bench_frame_cycles,4145
 aec_shared,cell_area_um2,7967.61
 aec_shared,core_area_um2,46719.1
