@@ -26,6 +26,7 @@ export SRAM_CLOCK_AT_TAP = 1
 export CLOCK_UNGATED_TRIM = 1
 export CLOCK_PAD_PAIR = 1
 export INPUT_BUFFER_AT_PIN = 1
+export PORT_REGISTER_AT_PIN = 1
 endif
 
 # The tree step's own repair would time the ports against the ideal clock, so repair runs in

@@ -386,7 +386,7 @@ if {[llength $ungated]} {
     set head [$head_iterm getInst]
     set output [[$head findITerm Y] getNet]
     set loads [lsearch -all -inline -not -exact [$output getITerms] [$head findITerm Y]]
-    if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} break
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} break
     set next [lindex $loads 0]
     $head_iterm disconnect
     [$head findITerm Y] disconnect
