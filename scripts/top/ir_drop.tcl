@@ -61,8 +61,9 @@ if {$loaded != 5} {
 # Each rail's drop is held to the top's share of the limit, 2% of the nominal 0.7 V.
 set supply 0.7
 set limit_mv 14.0
-# The bump size is taken in whole microns.
-set_pdnsim_source_settings -bump_dx 50 -bump_dy 50 -bump_size 2
+# A bump is a 16 um pad, as in sign-off's feed points (signoff/aec_top.power.toml); the size is taken
+# in whole microns.
+set_pdnsim_source_settings -bump_dx 50 -bump_dy 50 -bump_size 16
 if {![llength $failures]} {
   foreach net {VDD VSS} {
     set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $supply : 0.0}]
