@@ -843,7 +843,8 @@ Power grid
 
 Partitions carry M1 and M2 rails and straps up to M5, which are their supply pins. The top carries an M8 and M9
 mesh with via stacks down to the partitions' M5 straps and to its own rows. It is fed at points on M9 on a 50 um
-grid for each rail, standing in for the SoC's upper grid.
+grid for each rail, standing in for the SoC's upper grid. Each point is a bump of 16 um, which feeds the rail's
+M9 straps that pass under it.
 
 Static IR drop must not exceed 3% of each rail. Drops in the top and in a partition add, so the limit is shared
 out between the levels. The limit is taken against the nominal supply of 0.7 V, at which the static drop is
@@ -986,3 +987,35 @@ sign-off plants it as a fault.
 Two checks at the top join sign-off's own at the physical level: the floorplan check rejects an SRAM turned by
 90 degrees, and the top's IR run fails when a partition's supply pins carry no load.
 The design review lists which of these covers each finding.
+
+RTL freeze
+==========
+
+The RTL is frozen. Every level has been taken through the whole flow and signed off once, and the last
+change that those runs called for is in: the error tree registers its eight errors reduced to a sum word
+and a carry word and adds the two in the next cycle, where it had also added the low twelve bits in the
+first (the routed top's worst setup path, -73.4 ps at SS from ``u_errsum.error_i[138]`` to
+``u_errsum.partial_i[0]``, against +126.0 ps in the second cycle; same latency and result). A later RTL
+change needs a reason from a report, a review or a failing test, named in its commit.
+
+The outlines at the plan's utilizations, from which the top's die follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - core (um)
+     - utilization after routing (plan)
+   * - ``aec_lane``
+     - 142.128 x 152.55
+     - 139.968 x 150.39
+     - 54%
+   * - ``aec_shared``
+     - 169.02 x 282.15
+     - 166.86 x 279.99
+     - 52%
+   * - ``aec_top``
+     - 481.572 x 321.57
+     - 477.252 x 317.25
+     - channels and strip

@@ -48,6 +48,11 @@ top_route_2 (repair, reroute) aec_top     global route      -389.7    -60.5     
 top_route_2                   aec_top     sign-off          -39.9     -4.0        -2.3  \-        3    3,738 (\-)
 top_eco (design step)         aec_top     routed ECO        -146.1    -7.6        -3.6  \-        0    \-
 top_eco                       aec_top     sign-off          -73.4     -0.48       +8.3  \-        0    3,775 (\-)
+partition_rebuild             aec_lane    sign-off          +1.7      0           +7.3  \-        0    5,292 (\-)
+partition_rebuild             aec_shared  clock tree        -31.8     -0.03       +10   \-        \-   \-
+partition_rebuild             aec_shared  global route      -0.8      0           +6.9  0         \-   \-
+partition_rebuild (design)    aec_shared  routed ECO        -64.8     -1.28       -1.7  \-        0    \-
+partition_rebuild             aec_shared  sign-off          -17.8     -0.04       -3.7  \-        0    7,928 (\-)
 ============================  ==========  ================  ========  ==========  ====  ========  ===  ===================
 
 \* The top's detailed route was stopped in its second pass, after 16,198 router markers in the first.

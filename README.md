@@ -10,12 +10,12 @@ one shared partition and four copies of a mic-pair lane, 33 SRAMs in all.
 ![routed top level](runs/aec_top_routed.png)
 
 The design is described in doc/ (pennyroyal-aec design specification, interface specification, integration
-notes and the design review table). It is **not signed off**. Every level has been through the whole flow once.
-Both partitions are routed to GDS with 0 DRC, repaired by a routed ECO stage and signed off, with their
-results in runs/signoff.csv. The top is routed to GDS on the partitions' ECO'd abstracts (second pass,
-runs/top_route_2.rst) and repaired by its own routed ECO stage (runs/top_eco.rst). Its sign-off run is
-open on setup, slew, IR and levels (see Open below). Figures in the table below name the run that made
-them.
+notes and the design review table). It is **not signed off**. Every level has been through the whole flow once,
+and the RTL is frozen. Both partitions were rebuilt at their final outlines and signed off (runs/partition_rebuild.rst):
+the lane passes, the shared partition is open on setup and hold by under 18 ps. The top was routed to GDS on the
+partitions' earlier abstracts (runs/top_route_2.rst) and repaired by its own routed ECO stage (runs/top_eco.rst);
+its sign-off run is open on setup, slew, IR and levels, and it has not yet been run on the rebuilt partitions. Figures
+in the table below name the run that made them.
 
 ## Targets and results
 
@@ -35,18 +35,18 @@ them.
 | cells after synthesis, aec_top own (estimate 12,000) | 36,000 (1.5 x 24,000) | 23,401 | build log, synth_stat |
 | scan chains | 16 at the top, every chain shifts | 16 of 16 shift through (final netlists, ECO'd top) | runs/scan_shift.rst, `make scan-shift-aec_top` |
 | H-tree tap spread at SS | 20 ps | 18.3 ps routed after the top's ECO (24.2 ps before) | runs/top_eco.rst, `make checks` |
-| partition tree latency | 280 ps within 15 ps | routed means 270.5 ps (lane), 326.5 ps (shared), not met | reports/6_final_insertion.rpt |
+| partition tree latency | 280 ps within 15 ps | routed means 272.6 ps (lane), 291.1 ps (shared) | runs/partition_rebuild.rst, reports/6_final_insertion.rpt |
 | clock insertion, flat, derated | 595 ps | 559.3 ps on the routed views | runs/top_eco.rst, `make checks` |
 | skew, flat | 100 ps | 126.3 ps on the routed views (a lane SRAM at 433.0 ps to the shared partition's latest register at 559.3 ps), not met | runs/top_eco.rst, `make checks` |
-| hold-buffer area | under 10% of cell area | 2.10% lane, 1.56% shared, 1.78% top (routed) | runs/top_eco.rst, `make checks` |
-| SLVT share | 25% of cells | 10.6% lane, 17.4% shared, 7.9% top (routed) | runs/top_eco.rst, `make checks` |
-| utilization after routing | plan 54% lane, 52% shared, within 3 points | 58.1% lane (over; 54.0% at the outline of runs/lane_outline.rst, not yet taken), 53.7% shared | runs/top_eco.rst, `make checks` |
+| hold-buffer area | under 10% of cell area | 2.22% lane, 1.04% shared (rebuilt), 1.78% top (routed, earlier partitions) | runs/partition_rebuild.rst, runs/top_eco.rst, `make checks` |
+| SLVT share | 25% of cells | 10.5% lane, 17.5% shared (rebuilt), 7.9% top (routed, earlier partitions) | runs/partition_rebuild.rst, runs/top_eco.rst, `make checks` |
+| utilization after routing | plan 54% lane, 52% shared, within 3 points | 54.0% lane, 53.6% shared | runs/partition_rebuild.rst, `make check-utilization` |
 | flat timing, routed views | setup and hold met | setup -73.4 ps at SS, hold -1.1 ps at FF (cross-partition, 1 endpoint) | runs/top_eco.rst, `make checks` |
 | top IR, own run with partition loads | 14.0 mV a rail | 27.0 mV VDD, 24.7 mV VSS | runs/top_eco.rst, `make ir-aec_top` |
 | top routed | no DRC, timing met | no router marker after the routed ECO, setup -73.4 ps at SS (34 endpoints, TNS -0.48 ns) | runs/top_eco.rst |
-| aec_lane routed and repaired | no DRC, timing met | 0 DRC, setup +4.7 ps at SS, hold +8.2 ps at FF, no slew miss | runs/partition_eco.rst, `signoff run signoff/aec_lane.toml` |
-| sign-off, aec_lane | SIGNOFF PASS | **SIGNOFF PASS** (27 groups passed) | runs/signoff.csv |
-| sign-off, aec_shared | SIGNOFF PASS | OPEN on slack (setup -48.6 ps at SS, hold -4.9 ps at FF), clocks (port skew 65.1 ps) and electrical (3 pins over slew) | runs/signoff.csv |
+| aec_lane routed and repaired | no DRC, timing met | 0 DRC, setup +1.7 ps at SS, hold +7.3 ps at FF, no slew miss (142.128 x 152.55 um) | runs/partition_rebuild.rst, `signoff run signoff/aec_lane.toml` |
+| sign-off, aec_lane | SIGNOFF PASS | **SIGNOFF PASS** (27 groups passed) at the final outline | runs/signoff.csv, runs/partition_rebuild.rst |
+| sign-off, aec_shared | SIGNOFF PASS | OPEN on slack alone (setup -17.8 ps at SS on 6 endpoints, hold -3.7 ps at FF on one scan input); clocks and electrical pass | runs/signoff.csv, runs/partition_rebuild.rst |
 | sign-off, aec_top | SIGNOFF PASS | open on slack (setup -73.4 ps at SS, 34 endpoints), electrical (151 slew pins), ir (7.1%) and levels; hold, clocks, routing, drc, lvs, macros, structure and crossings pass after the routed ECO | runs/signoff.csv, runs/top_eco.rst |
 
 Figures come from the runs that the last column names, on the commit that added them; the own checks' clock
@@ -66,39 +66,39 @@ Closed:
 * Every level synthesises and places within the -45 ps target; `signoff run --early` passes on all three levels.
 * Scan is stitched at every level (16 chains) and the scan shift simulation pushes a pattern through every chain
   of the final netlists.
-* Every level has been routed to GDS once. The partitions' routed ECO stage repairs on their extraction and
-  routes again from the guides (runs/partition_eco.rst). The top's ECO stage repairs in two steps, each
-  extracting in a process of its own and routing only the nets that it changed (runs/top_eco.rst).
+* Every level has been routed to GDS once. The partitions' routed ECO stage repairs in steps (slew, then
+  setup and hold), each on its own extraction, and routes every signal net again from the guides
+  (runs/partition_rebuild.rst). The top's ECO stage repairs in two steps, each extracting in a process of
+  its own and routing only the nets that it changed (runs/top_eco.rst).
 * The top's routed ECO put the SRAM's clock 18.5 ps ahead of the strip's registers (80 ps before), moved
   the one clock pin over the TT slew limit onto a leaf buffer, and left no router marker. Hold, output
   setup, the shift mode, clock slew, routing and LVS pass in sign-off.
+* The lane is signed off (SIGNOFF PASS) at its final outline, 142.128 x 152.55 um, at 54.0% after routing.
+* The shared partition passes clocks (port-register skew, tree mean 291.1 ps) and electrical in sign-off on
+  its new tree, with its input registers at the band's edge level with their pins.
+* RTL freeze is declared (doc/specification.rst, RTL freeze): the last change is the error tree's, called
+  for by the routed top's worst path (-73.4 ps, u_errsum.error_i[138] to u_errsum.partial_i[0]). Later RTL
+  changes need a reason from a report, a review or a failing test.
 
 Open (each with its figure in signoff/pending):
 
-* After its routed ECO the top misses setup by 73.4 ps at SS on 34 endpoints (TNS -0.48 ns, against
-  -39.9 ps, 269 endpoints and -4.0 ns before). The worst paths run from the error registers, whose SDFHx1
-  outputs drive long wires, into partial-sum registers that their leaf tree clocks 70 ps earlier. The
-  ECO's timing step sizes cells only, and 151 pins are still over the slew limit behind buffers that its
-  design step sized before their nets had parasitics (runs/top_eco.rst).
-* Flat skew reads 126.3 ps, from a lane SRAM to the shared partition's latest register, and flat hold
-  misses by 1.1 ps at FF on one crossing into the shared partition.
-* IR at the top reads 7.1% (VDD) and 6.4% (VSS) in sign-off and 27.0 and 24.7 mV in our own run, worst inside
-  the shared partition, whose own grid is now the limit, against 2%.
-* The shared partition misses setup by 48.6 ps at its reference inputs, hold by 4.9 ps at FF, the slew
-  limit on 3 pins and port-register skew (65.1 ps against 44.5) after its ECO; its tree spreads 94 ps.
-  The clock tree step now repeats its trunk, buffers the net below its top gate, taps the SRAMs at the
-  tree and moves input buffers to their pins (shared partition only). In a build of its own that gave
-  port-register skew 18.6 ps, a mean of 293.0 ps, no slew miss and hold met after one ECO round, with
-  setup at -99.5 ps on input paths that the ECO's hold buffers lengthened (runs/shared_clock.rst). The main
-  build and the top are not yet rebuilt on it.
-* The shared partition's floorplan check still fails on SRAM rows and halos (CI holds it to signoff/pending),
-  and the lane is at 58.1% utilization after routing, over its band by 0.1 point. An outline of
-  142.128 x 152.55 um routed at 54.0% in a build of its own (runs/lane_outline.rst) and waits for a run of
-  the top on it.
+* The top has not been run again on the rebuilt partitions, the new outlines (die 481.572 x 321.57 um) and
+  the frozen RTL; a run was started. Its figures below are from the last routed top (runs/top_eco.rst).
+* After its routed ECO that top missed setup by 73.4 ps at SS on 34 endpoints (TNS -0.48 ns). The worst
+  paths ran from the error registers into the partial-sum registers, which the RTL change above takes
+  out of that cycle. 151 pins were still over the slew limit behind buffers that the ECO's design step
+  sized before their nets had parasitics.
+* Flat skew read 126.3 ps, from a lane SRAM to the shared partition's latest register, and flat hold
+  missed by 1.1 ps at FF on one crossing into the shared partition.
+* IR at the top read 7.1% (VDD) and 6.4% (VSS) in sign-off and 27.0 and 24.7 mV in our own run. Sign-off's
+  analysis joined each of a partition's whole-height supply straps to the top's grid at its middle; with
+  the straps given in 5.4 um pieces the same layout read 2.19%, and with 16 um bump pads 1.41%
+  (runs/partition_rebuild.rst). Both are now in the abstracts and the feed points.
+* The shared partition misses setup by 17.8 ps at SS on 6 endpoints (an input port and three CMAC operand
+  selects) and hold by 3.7 ps at FF on one scan input, after its two-step ECO (-79.0 ps on 81 endpoints
+  before it).
+* The shared partition's floorplan check still fails on SRAM rows and halos (CI holds it to signoff/pending).
 * The model's ERLE-rise check misses (4.2 dB against 5 dB in 40 frames).
-* RTL freeze is not declared: the top's misses above are placement, repair, clock and grid work, but the top
-  has not yet met timing once, and its worst paths now start at the error registers, so an RTL change for
-  the error path (a register stage between the error registers and their sums) is not ruled out.
 
 ## Building and testing
 
@@ -121,8 +121,8 @@ Other targets:
 |---|---|
 | `make place-aec_lane`, `place-aec_shared`, `place-aec_top` | placed databases under build/ |
 | `make route-NAME`, `final-NAME`, `abstract-NAME` | a partition's routed database, GDS and timing views (slow, typical, fast) |
-| `make eco-NAME` | a partition's routed ECO stage, which `final-NAME` runs (runs/partition_eco.rst) |
-| `make eco-aec_top` | the top's two-step routed ECO stage, which `final-aec_top` runs (runs/top_eco.rst) |
+| `make eco-NAME` | a partition's routed ECO steps (designs/partition_eco.mk), which `final-NAME` runs (runs/partition_rebuild.rst) |
+| `make eco-aec_top` | the top's routed ECO steps (TOP_ECO_STEPS in flow/top.mk), which `final-aec_top` runs (runs/top_eco.rst) |
 | `make global-route-aec_top`, `final-aec_top` | the top through routing and GDS |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level, the own checks, the top's IR run and the scan shift simulation |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level under build/handoff |
