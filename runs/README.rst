@@ -53,6 +53,12 @@ partition_rebuild             aec_shared  clock tree        -31.8     -0.03     
 partition_rebuild             aec_shared  global route      -0.8      0           +6.9  0         \-   \-
 partition_rebuild (design)    aec_shared  routed ECO        -64.8     -1.28       -1.7  \-        0    \-
 partition_rebuild             aec_shared  sign-off          -17.8     -0.04       -3.7  \-        0    7,928 (\-)
+top_rebuild                   aec_top     global route      \-        \-          \-    0         \-   \-
+top_rebuild (as routed)       aec_top     detailed route    -98.3     -6.25       -6.4  \-        5    \-
+top_rebuild (design step)     aec_top     routed ECO        -194.9    -13.18      -6.0  \-        1    \-
+top_rebuild                   aec_top     sign-off          -11.8     -0.04       -3.8  \-        6    3,725 (\-)
+shared_input_chains (trial)   aec_shared  global route      +1.4      0           +9.6  0         \-   \-
+shared_input_chains (trial)   aec_shared  sign-off          -5.7      -0.01       -8.2  \-        0    7,933 (\-)
 ============================  ==========  ================  ========  ==========  ====  ========  ===  ===================
 
 \* The top's detailed route was stopped in its second pass, after 16,198 router markers in the first.
@@ -76,4 +82,6 @@ partition's balanced tree and input buffers, in a build of its own).
 signoff.csv (sign-off runs recorded with --record), mutants.rst (the surviving mutants), scan_shift.rst,
 own_checks.rst. Layout pictures: aec_lane_placed.png, aec_shared_placed.png, aec_top_placed.png,
 aec_lane_routed.png, aec_shared_routed.png, aec_top_routed.png. partition_eco.rst holds the partitions'
-routed ECO stage and their sign-off with it.
+routed ECO stage and their sign-off with it. top_rebuild.rst holds the top on the final partitions and outlines,
+and shared_input_chains.rst a trial build of the shared partition with its input chains' buffers on the line to their
+registers.

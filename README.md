@@ -12,10 +12,13 @@ one shared partition and four copies of a mic-pair lane, 33 SRAMs in all.
 The design is described in doc/ (pennyroyal-aec design specification, interface specification, integration
 notes and the design review table). It is **not signed off**. Every level has been through the whole flow once,
 and the RTL is frozen. Both partitions were rebuilt at their final outlines and signed off (runs/partition_rebuild.rst):
-the lane passes, the shared partition is open on setup and hold by under 18 ps. The top was routed to GDS on the
-partitions' earlier abstracts (runs/top_route_2.rst) and repaired by its own routed ECO stage (runs/top_eco.rst);
-its sign-off run is open on setup, slew, IR and levels, and it has not yet been run on the rebuilt partitions. Figures
-in the table below name the run that made them.
+the lane passes, the shared partition is open on setup and hold by under 18 ps. The top was built again on them,
+at its final outline and on the frozen RTL, routed, repaired by its routed ECO stage and signed off
+(runs/top_rebuild.rst): it fails on 6 router markers at one spot (3 shorts, which LVS and DRC read too) and is
+open on setup (-11.8 ps), hold (-3.8 ps), slew (173 pins) and levels; IR passes at 1.14%. Figures in the table
+below name the run that made them; the layouts are those of commit ae20d39's scripts, and the scripts changed after
+them (the shared partition's input chains, runs/shared_input_chains.rst, and the top's marker clean-up stage) have
+not yet been run in a landed build.
 
 ## Targets and results
 
@@ -33,21 +36,21 @@ in the table below name the run that made them.
 | cells after synthesis, aec_lane (estimate 19,000) | 57,000 (1.5 x 38,000) | 37,400 | build log, synth_stat |
 | cells after synthesis, aec_shared (estimate 22,000) | 66,000 (1.5 x 44,000) | 58,884 | build log, synth_stat |
 | cells after synthesis, aec_top own (estimate 12,000) | 36,000 (1.5 x 24,000) | 23,401 | build log, synth_stat |
-| scan chains | 16 at the top, every chain shifts | 16 of 16 shift through (final netlists, ECO'd top) | runs/scan_shift.rst, `make scan-shift-aec_top` |
-| H-tree tap spread at SS | 20 ps | 18.3 ps routed after the top's ECO (24.2 ps before) | runs/top_eco.rst, `make checks` |
+| scan chains | 16 at the top, every chain shifts | 16 of 16 shift through (final netlists, ECO'd top on the rebuilt partitions) | runs/top_rebuild.rst, `make scan-shift-aec_top` |
+| H-tree tap spread at SS | 20 ps | 24.3 ps routed after the top's ECO (lane 2 at 220.6 ps, lane 1 at 196.2 ps), not met | runs/top_rebuild.rst, `make checks` |
 | partition tree latency | 280 ps within 15 ps | routed means 272.6 ps (lane), 291.1 ps (shared) | runs/partition_rebuild.rst, reports/6_final_insertion.rpt |
-| clock insertion, flat, derated | 595 ps | 559.3 ps on the routed views | runs/top_eco.rst, `make checks` |
-| skew, flat | 100 ps | 126.3 ps on the routed views (a lane SRAM at 433.0 ps to the shared partition's latest register at 559.3 ps), not met | runs/top_eco.rst, `make checks` |
-| hold-buffer area | under 10% of cell area | 2.22% lane, 1.04% shared (rebuilt), 1.78% top (routed, earlier partitions) | runs/partition_rebuild.rst, runs/top_eco.rst, `make checks` |
-| SLVT share | 25% of cells | 10.5% lane, 17.5% shared (rebuilt), 7.9% top (routed, earlier partitions) | runs/partition_rebuild.rst, runs/top_eco.rst, `make checks` |
+| clock insertion, flat, derated | 595 ps | 526.4 ps on the final netlists and parasitics | runs/top_rebuild.rst, `make checks` |
+| skew, flat | 100 ps | 85.6 ps (a lane SRAM at 440.8 ps to a lane register at 526.4 ps) | runs/top_rebuild.rst, `make checks` |
+| hold-buffer area | under 10% of cell area | 2.22% lane, 1.04% shared, 1.39% top | runs/partition_rebuild.rst, runs/top_rebuild.rst, `make checks` |
+| SLVT share | 25% of cells | 10.5% lane, 17.5% shared, 6.5% top | runs/partition_rebuild.rst, runs/top_rebuild.rst, `make checks` |
 | utilization after routing | plan 54% lane, 52% shared, within 3 points | 54.0% lane, 53.6% shared | runs/partition_rebuild.rst, `make check-utilization` |
-| flat timing, routed views | setup and hold met | setup -73.4 ps at SS, hold -1.1 ps at FF (cross-partition, 1 endpoint) | runs/top_eco.rst, `make checks` |
-| top IR, own run with partition loads | 14.0 mV a rail | 27.0 mV VDD, 24.7 mV VSS | runs/top_eco.rst, `make ir-aec_top` |
-| top routed | no DRC, timing met | no router marker after the routed ECO, setup -73.4 ps at SS (34 endpoints, TNS -0.48 ns) | runs/top_eco.rst |
+| flat timing, final netlists and parasitics | setup and hold met | setup -7.9 ps at SS inside the shared partition; hold -4.0 ps at FF in the shift mode at u_ingress.beat_valid; cross-partition hold +12.6 ps | runs/top_rebuild.rst, `make checks` |
+| top IR, own run with partition loads | 14.0 mV a rail | 15.40 mV VDD (not met), 13.90 mV VSS | runs/top_rebuild.rst, `make ir-aec_top` |
+| top routed | no DRC, timing met | 6 router markers (3 M4 shorts) at the shared partition's east edge after the routed ECO, setup -11.8 ps at SS (6 endpoints, TNS -43.9 ps) | runs/top_rebuild.rst |
 | aec_lane routed and repaired | no DRC, timing met | 0 DRC, setup +1.7 ps at SS, hold +7.3 ps at FF, no slew miss (142.128 x 152.55 um) | runs/partition_rebuild.rst, `signoff run signoff/aec_lane.toml` |
 | sign-off, aec_lane | SIGNOFF PASS | **SIGNOFF PASS** (27 groups passed) at the final outline | runs/signoff.csv, runs/partition_rebuild.rst |
 | sign-off, aec_shared | SIGNOFF PASS | OPEN on slack alone (setup -17.8 ps at SS on 6 endpoints, hold -3.7 ps at FF on one scan input); clocks and electrical pass | runs/signoff.csv, runs/partition_rebuild.rst |
-| sign-off, aec_top | SIGNOFF PASS | open on slack (setup -73.4 ps at SS, 34 endpoints), electrical (151 slew pins), ir (7.1%) and levels; hold, clocks, routing, drc, lvs, macros, structure and crossings pass after the routed ECO | runs/signoff.csv, runs/top_eco.rst |
+| sign-off, aec_top | SIGNOFF PASS | FAIL on routing, drc and lvs (the 6 markers and their 3 shorts); open on slack (setup -11.8 ps at SS, hold -3.8 ps at FF), electrical (173 slew pins) and levels; ir passes (1.14% VDD, 1.03% VSS), as do clocks, macros, crossings and structure | runs/signoff.csv, runs/top_rebuild.rst |
 
 Figures come from the runs that the last column names, on the commit that added them; the own checks' clock
 figures use placement parasitics and the black-box partition views at the top, so they are estimates.
@@ -70,9 +73,10 @@ Closed:
   setup and hold), each on its own extraction, and routes every signal net again from the guides
   (runs/partition_rebuild.rst). The top's ECO stage repairs in two steps, each extracting in a process of
   its own and routing only the nets that it changed (runs/top_eco.rst).
-* The top's routed ECO put the SRAM's clock 18.5 ps ahead of the strip's registers (80 ps before), moved
-  the one clock pin over the TT slew limit onto a leaf buffer, and left no router marker. Hold, output
-  setup, the shift mode, clock slew, routing and LVS pass in sign-off.
+* The top on the rebuilt partitions, its final outline and the frozen RTL: routed, repaired by its ECO
+  steps and signed off (runs/top_rebuild.rst). Its IR passes in sign-off (1.14% on VDD, against 7.09% on
+  the last top) with the partitions' straps in pieces and 16 um bump pads; flat skew (85.6 ps), flat
+  insertion (526.4 ps) and flat cross-partition hold (+12.6 ps) are met.
 * The lane is signed off (SIGNOFF PASS) at its final outline, 142.128 x 152.55 um, at 54.0% after routing.
 * The shared partition passes clocks (port-register skew, tree mean 291.1 ps) and electrical in sign-off on
   its new tree, with its input registers at the band's edge level with their pins.
@@ -82,21 +86,19 @@ Closed:
 
 Open (each with its figure in signoff/pending):
 
-* The top has not been run again on the rebuilt partitions, the new outlines (die 481.572 x 321.57 um) and
-  the frozen RTL; a run was started. Its figures below are from the last routed top (runs/top_eco.rst).
-* After its routed ECO that top missed setup by 73.4 ps at SS on 34 endpoints (TNS -0.48 ns). The worst
-  paths ran from the error registers into the partial-sum registers, which the RTL change above takes
-  out of that cycle. 151 pins were still over the slew limit behind buffers that the ECO's design step
-  sized before their nets had parasitics.
-* Flat skew read 126.3 ps, from a lane SRAM to the shared partition's latest register, and flat hold
-  missed by 1.1 ps at FF on one crossing into the shared partition.
-* IR at the top read 7.1% (VDD) and 6.4% (VSS) in sign-off and 27.0 and 24.7 mV in our own run. Sign-off's
-  analysis joined each of a partition's whole-height supply straps to the top's grid at its middle; with
-  the straps given in 5.4 um pieces the same layout read 2.19%, and with 16 um bump pads 1.41%
-  (runs/partition_rebuild.rst). Both are now in the abstracts and the feed points.
+* The top's sign-off fails on 6 router markers where the channel between the shared partition and lane 3
+  meets the strip (3 M4 shorts to the supply straps, which LVS and DRC read too). The route stage left 5
+  there and the ECO routes only the nets it changes. A clean-up stage that routes the nets near each
+  marker again (scripts/top/drc_clean.tcl) is in the flow from this commit and has not run in a landed build.
+* The top misses setup by 11.8 ps at SS on 6 endpoints (lane error outputs into the strip's error
+  registers, through BUFx2 and BUFx3 repair buffers), hold by 3.8 ps at FF on 2 endpoints at s_axis_tvalid,
+  and has 173 pins over the slew limit; its tap spread is 24.3 ps (20 ps) and our own IR run reads 15.40 mV
+  on VDD (14.0 mV).
 * The shared partition misses setup by 17.8 ps at SS on 6 endpoints (an input port and three CMAC operand
   selects) and hold by 3.7 ps at FF on one scan input, after its two-step ECO (-79.0 ps on 81 endpoints
-  before it).
+  before it). The input port's path ran to a repair buffer 92 um beyond its register; a trial build with
+  such buffers put on the line to their registers read -5.7 ps of setup and -8.2 ps of hold at sign-off
+  (runs/shared_input_chains.rst). That change is committed; the landed layout is the one before it.
 * The shared partition's floorplan check still fails on SRAM rows and halos (CI holds it to signoff/pending).
 * The model's ERLE-rise check misses (4.2 dB against 5 dB in 40 frames).
 
@@ -122,7 +124,7 @@ Other targets:
 | `make place-aec_lane`, `place-aec_shared`, `place-aec_top` | placed databases under build/ |
 | `make route-NAME`, `final-NAME`, `abstract-NAME` | a partition's routed database, GDS and timing views (slow, typical, fast) |
 | `make eco-NAME` | a partition's routed ECO steps (designs/partition_eco.mk), which `final-NAME` runs (runs/partition_rebuild.rst) |
-| `make eco-aec_top` | the top's routed ECO steps (TOP_ECO_STEPS in flow/top.mk), which `final-aec_top` runs (runs/top_eco.rst) |
+| `make eco-aec_top` | the top's routed ECO steps (TOP_ECO_STEPS in flow/top.mk) and the router-marker clean-up, which `final-aec_top` runs (runs/top_eco.rst, runs/top_rebuild.rst) |
 | `make global-route-aec_top`, `final-aec_top` | the top through routing and GDS |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level, the own checks, the top's IR run and the scan shift simulation |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level under build/handoff |
