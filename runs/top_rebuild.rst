@@ -48,8 +48,13 @@ The timing step sizes on the design step's extraction, where those nets are real
 Sign-off
 ========
 
-``signoff run signoff/aec_top.toml`` on the final layout (a second run with ``--record`` wrote
-runs/signoff.csv):
+``signoff run signoff/aec_top.toml`` on the final layout. A second run with ``--record`` wrote
+runs/signoff.csv, with the misses below in signoff/pending::
+
+    SIGNOFF OPEN aec_top (not signed off): 24 passed; open: routing, drc, lvs, slack, electrical, levels;
+    not applicable: frozen, antenna, rebuilt, record
+
+The groups:
 
 =============  ========================================================================================
 group          result
