@@ -124,7 +124,8 @@ $(TOP_BUILD)/results/5_3_fillcell.odb: $(TOP_BUILD)/results/5_1_grt.odb
 # and each routing only the nets that it changed. A design step mends the SRAM's clock branch, stray
 # clock sinks and the slew and capacitance limits; a timing step repairs setup by sizing and then
 # hold, on the step before's extraction. Slew and capacitance margins are in percent of the limit,
-# setup and hold margins in ps, and the stray sink threshold is a clock pin's slew at SS.
+# setup and hold margins in ps, and the stray sink threshold is a clock pin's slew at SS. Each step's
+# stamp holds its own repair and the arguments, so a step added at the end reruns only itself.
 TOP_ECO_STEPS = design timing
 TOP_ECO_ARGS = ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=12 ECO_CLOCK_SINK_SLEW_PS=60 \
 	ECO_DRT_ITERATIONS=20
@@ -136,8 +137,8 @@ TOP_ECO_LAST = 5_4_eco_$(words $(TOP_ECO_STEPS))
 define top_eco_step
 $$(TOP_BUILD)/stamps/eco_$(1): $$(TOP_BUILD)/results/$(call top_eco_input,$(1)).odb FORCE
 	@mkdir -p $$(dir $$@)
-	@echo '$$(TOP_ECO_STEPS) $$(TOP_ECO_ARGS)' > $$(TOP_BUILD)/stamps/eco_args
-	$$(call write_stamp,$$@,$$< $$(TOP_BUILD)/stamps/eco_args $$(TOP_ECO_SCRIPTS))
+	@echo 'ECO_REPAIR=$(word $(1),$(TOP_ECO_STEPS)) $$(TOP_ECO_ARGS)' > $$@_args
+	$$(call write_stamp,$$@,$$< $$@_args $$(TOP_ECO_SCRIPTS))
 
 $$(TOP_BUILD)/results/5_4_eco_$(1).odb: $$(TOP_BUILD)/stamps/eco_$(1)
 	$$(orfs_top) $$(TOP_ECO_ARGS) ECO_INPUT=$(call top_eco_input,$(1)) ECO_OUTPUT=5_4_eco_$(1) \
@@ -146,7 +147,20 @@ $$(TOP_BUILD)/results/5_4_eco_$(1).odb: $$(TOP_BUILD)/stamps/eco_$(1)
 endef
 $(foreach step,$(shell seq $(words $(TOP_ECO_STEPS))),$(eval $(call top_eco_step,$(step))))
 
-$(TOP_BUILD)/results/5_route.odb: $(TOP_BUILD)/results/$(TOP_ECO_LAST).odb
+# ROUTER MARKER CLEAN-UP
+# The nets at and near the last ECO step's router markers are routed again (scripts/top/drc_clean.tcl);
+# the markers that remain are sign-off's to judge.
+TOP_DRC_CLEAN_ARGS = DRC_CLEAN_HALO_UM=1.5 DRC_CLEAN_ITERATIONS=30
+$(TOP_BUILD)/stamps/drc_clean: $(TOP_BUILD)/results/$(TOP_ECO_LAST).odb FORCE
+	@mkdir -p $(dir $@)
+	@echo '$(TOP_DRC_CLEAN_ARGS)' > $@_args
+	$(call write_stamp,$@,$< $(TOP_BUILD)/reports/$(TOP_ECO_LAST)_drc.rpt $@_args scripts/top/drc_clean.tcl)
+
+$(TOP_BUILD)/results/5_4_drc.odb: $(TOP_BUILD)/stamps/drc_clean
+	$(orfs_top) $(TOP_DRC_CLEAN_ARGS) DRC_CLEAN_INPUT=$(TOP_ECO_LAST) DRC_CLEAN_OUTPUT=5_4_drc \
+	  run RUN_SCRIPT=$(CURDIR)/scripts/top/drc_clean.tcl RUN_LOG_NAME_STEM=5_4_drc
+
+$(TOP_BUILD)/results/5_route.odb: $(TOP_BUILD)/results/5_4_drc.odb
 	cp $< $@
 	$(orfs_top) do-5_route.sdc
 

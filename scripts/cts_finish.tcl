@@ -522,6 +522,64 @@ if {[enabled INPUT_BUFFER_AT_PIN]} {
   puts "cts: $moved input buffers moved to their pins"
 }
 
+# INPUT CHAIN BUFFERS
+# The placement stage's repair buffered each input towards where its register then stood. With
+# PORT_REGISTER_AT_PIN the register has since moved towards the pin, and the buffers behind the
+# first one stayed: in the shared partition's first routed build, refin_data[49] ran from its pin
+# buffer at the south edge 174 um north to such a buffer and 92 um back south to its register,
+# 131.4 ps in that buffer's wire, and missed setup by 17.8 ps at SS. Each input that reaches one
+# register's data pin through single-load buffers alone has the buffers behind its first spread
+# evenly on the line from the first buffer to the register.
+if {[enabled PORT_REGISTER_AT_PIN]} {
+  set moved 0
+  set chains 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getName] in {clk scan_en test_mode}} continue
+    set chain {}
+    set register ""
+    for {set depth 0} {$depth < 6} {incr depth} {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1} break
+      set load [lindex $loads 0]
+      set inst [$load getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] && [[$load getMTerm] getName] eq "D"} {
+        set register $inst
+        break
+      }
+      if {![regexp {^(BUF|HB)} [$master getName]]} break
+      lappend chain $inst
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL"} break
+    }
+    if {$register eq "" || [llength $chain] < 2} continue
+    incr chains
+    lassign [[lindex $chain 0] getLocation] first_x first_y
+    lassign [$register getLocation] reg_x reg_y
+    set count [llength $chain]
+    for {set i 1} {$i < $count} {incr i} {
+      set inst [lindex $chain $i]
+      set x [expr {round($first_x + ($reg_x - $first_x) * double($i) / $count)}]
+      set y [expr {round($first_y + ($reg_y - $first_y) * double($i) / $count)}]
+      lassign [$inst getLocation] old_x old_y
+      set distance [expr {(abs($old_x - $x) + abs($old_y - $y)) / double($dbu)}]
+      if {$distance < 5.0} continue
+      place_in_core $inst $x $y
+      incr moved
+      puts [format "cts: input %s buffer %s moved %.1f um onto the line to %s" [$bterm getName] \
+        [$inst getName] $distance [$register getName]]
+    }
+  }
+  puts "cts: $moved buffers of $chains input chains moved onto the line to their registers"
+}
+
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
