@@ -147,20 +147,7 @@ $$(TOP_BUILD)/results/5_4_eco_$(1).odb: $$(TOP_BUILD)/stamps/eco_$(1)
 endef
 $(foreach step,$(shell seq $(words $(TOP_ECO_STEPS))),$(eval $(call top_eco_step,$(step))))
 
-# ROUTER MARKER CLEAN-UP
-# The nets at and near the last ECO step's router markers are routed again (scripts/top/drc_clean.tcl);
-# the markers that remain are sign-off's to judge.
-TOP_DRC_CLEAN_ARGS = DRC_CLEAN_HALO_UM=1.5 DRC_CLEAN_ITERATIONS=30
-$(TOP_BUILD)/stamps/drc_clean: $(TOP_BUILD)/results/$(TOP_ECO_LAST).odb FORCE
-	@mkdir -p $(dir $@)
-	@echo '$(TOP_DRC_CLEAN_ARGS)' > $@_args
-	$(call write_stamp,$@,$< $(TOP_BUILD)/reports/$(TOP_ECO_LAST)_drc.rpt $@_args scripts/top/drc_clean.tcl)
-
-$(TOP_BUILD)/results/5_4_drc.odb: $(TOP_BUILD)/stamps/drc_clean
-	$(orfs_top) $(TOP_DRC_CLEAN_ARGS) DRC_CLEAN_INPUT=$(TOP_ECO_LAST) DRC_CLEAN_OUTPUT=5_4_drc \
-	  run RUN_SCRIPT=$(CURDIR)/scripts/top/drc_clean.tcl RUN_LOG_NAME_STEM=5_4_drc
-
-$(TOP_BUILD)/results/5_route.odb: $(TOP_BUILD)/results/5_4_drc.odb
+$(TOP_BUILD)/results/5_route.odb: $(TOP_BUILD)/results/$(TOP_ECO_LAST).odb
 	cp $< $@
 	$(orfs_top) do-5_route.sdc
 

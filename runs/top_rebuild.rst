@@ -86,9 +86,18 @@ buffers that sizing left as they were::
 
 The markers lie where the channel between the shared partition and lane 3 meets the strip at the bottom
 edge. The route stage left 5 there, and each ECO step routes only the nets that it changed, so they
-stayed. A clean-up stage that routes the nets at and within 1.5 um of each marker again
-(``scripts/top/drc_clean.tcl``, between the last ECO step and ``5_route.odb``) is written for the next
-run; a trial of it on this layout is under "Marker clean-up trial" below.
+stayed.
+
+Marker clean-up trial
+=====================
+
+A script read the timing step's marker report, cleared the wires of the nets that the markers name and
+of every signal net with a wire shape within 1.5 um of a marker (628 nets), and ran the detailed router
+on the ECO's database in a session of its own, at 4 threads, into a scratch folder. The router's rounds
+read 6,453, 758, 436, 234, 184, 178, 156, 124, 124 and 122 markers, against the 6 it started from, and
+the run was stopped in its eleventh round. The stage was therefore not put in the flow. The ECO steps'
+routes, which run after the incremental global route in the same session, start from about 10,000
+markers and end at 1 to 6; this one had no global route in its session, which was not tested apart.
 
 Own checks
 ==========
@@ -139,8 +148,9 @@ H-tree's arms were matched at the tree step on placement parasitics and not trim
 Not done
 ========
 
-- The 6 router markers (and the shorts and bends that sign-off reads from them): the clean-up stage was
-  not run on the signed-off layout.
+- The 6 router markers (and the shorts and bends that sign-off reads from them): the one clean-up
+  trial made them worse and was stopped; the spot's cause (pin access or strap spacing at the partition's
+  corner) was not read.
 - Slew: 173 pins. A design step on the timing step's extraction, or sizing of the design step's buffers
   on that extraction, was not run.
 - Setup at the error registers (-11.8 ps) and the two hold endpoints at s_axis_tvalid.

@@ -16,9 +16,8 @@ the lane passes, the shared partition is open on setup and hold by under 18 ps. 
 at its final outline and on the frozen RTL, routed, repaired by its routed ECO stage and signed off
 (runs/top_rebuild.rst): it fails on 6 router markers at one spot (3 shorts, which LVS and DRC read too) and is
 open on setup (-11.8 ps), hold (-3.8 ps), slew (173 pins) and levels; IR passes at 1.14%. Figures in the table
-below name the run that made them; the layouts are those of commit ae20d39's scripts, and the scripts changed after
-them (the shared partition's input chains, runs/shared_input_chains.rst, and the top's marker clean-up stage) have
-not yet been run in a landed build.
+below name the run that made them; the layouts are those of commit ae20d39's scripts, and the script changed after
+them (the shared partition's input chains, runs/shared_input_chains.rst) has not yet been run in a landed build.
 
 ## Targets and results
 
@@ -88,8 +87,8 @@ Open (each with its figure in signoff/pending):
 
 * The top's sign-off fails on 6 router markers where the channel between the shared partition and lane 3
   meets the strip (3 M4 shorts to the supply straps, which LVS and DRC read too). The route stage left 5
-  there and the ECO routes only the nets it changes. A clean-up stage that routes the nets near each
-  marker again (scripts/top/drc_clean.tcl) is in the flow from this commit and has not run in a landed build.
+  there and the ECO routes only the nets it changes. A trial that routed the 628 nets near the markers again
+  in a session of its own made them worse (122 markers after 10 rounds) and was stopped (runs/top_rebuild.rst).
 * The top misses setup by 11.8 ps at SS on 6 endpoints (lane error outputs into the strip's error
   registers, through BUFx2 and BUFx3 repair buffers), hold by 3.8 ps at FF on 2 endpoints at s_axis_tvalid,
   and has 173 pins over the slew limit; its tap spread is 24.3 ps (20 ps) and our own IR run reads 15.40 mV
@@ -124,7 +123,7 @@ Other targets:
 | `make place-aec_lane`, `place-aec_shared`, `place-aec_top` | placed databases under build/ |
 | `make route-NAME`, `final-NAME`, `abstract-NAME` | a partition's routed database, GDS and timing views (slow, typical, fast) |
 | `make eco-NAME` | a partition's routed ECO steps (designs/partition_eco.mk), which `final-NAME` runs (runs/partition_rebuild.rst) |
-| `make eco-aec_top` | the top's routed ECO steps (TOP_ECO_STEPS in flow/top.mk) and the router-marker clean-up, which `final-aec_top` runs (runs/top_eco.rst, runs/top_rebuild.rst) |
+| `make eco-aec_top` | the top's routed ECO steps (TOP_ECO_STEPS in flow/top.mk), which `final-aec_top` runs (runs/top_eco.rst, runs/top_rebuild.rst) |
 | `make global-route-aec_top`, `final-aec_top` | the top through routing and GDS |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level, the own checks, the top's IR run and the scan shift simulation |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level under build/handoff |
