@@ -48,8 +48,8 @@ after the design step                -64.8 ps                                -51
                                                                              pin (321.8 of 320 ps)
 after the setup step                 -19.8 ps                                -1.5 ps, 1 endpoint; hold -6.5
                                                                              ps at FF
-sign-off setup                       -17.8 ps, 6 endpoints (refin_data[49])  -5.7 ps, 2 endpoints (rst_n to
-                                                                             rst_receive_n)
+sign-off setup                       -17.8 ps, 6 endpoints                   -5.7 ps, 2 endpoints (rst_n to
+                                     (refin_data[49])                        rst_receive_n)
 sign-off hold                        -3.7 ps at FF, 1 endpoint               -8.2 ps at FF, 5 endpoints
                                                                              (scan_in[3] to
                                                                              weight_word[0][43]/SI)

@@ -111,7 +111,8 @@ check                                       this run                        last
 flat setup, func, SS                        -7.9 ps (TNS -29.7 ps), inside  -73.4 ps
                                             the shared partition
 flat hold, func, FF                         +5.0 ps                         \-
-flat hold, shift, FF                        -4.0 ps at u_ingress.beat_valid  \-
+flat hold, shift, FF                        -4.0 ps at                      \-
+                                            u_ingress.beat_valid
 flat cross-partition hold, FF               +12.6 ps                        -1.1 ps
 clock insertion, flat (595 ps)              526.4 ps                        559.3 ps
 skew, flat (100 ps)                         85.6 ps                         126.3 ps
