@@ -79,3 +79,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_frame_cycles"
 max = 4200
+
+[[goal]]
+figure = "die_area_um2"
+max = 154860
