@@ -1,6 +1,13 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 NUM_CORES ?= 8
+# Each level's thread count is pinned, since a flow run repeats exactly only at one count: the two
+# partitions are built side by side on 7 and 8 of the machine's 15 cores. NUM_CORES given on make's
+# command line overrides them all.
+CORES_aec_lane = 7
+CORES_aec_shared = 8
+CORES_aec_top = 8
+cores = $(if $(filter command line,$(origin NUM_CORES)),$(NUM_CORES),$(or $(CORES_$(1)),$(NUM_CORES)))
 BUILD ?= build
 PARTITIONS = aec_lane aec_shared
 
@@ -22,7 +29,7 @@ orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	LOG_DIR=$(abspath $(BUILD))/$(1)/logs \
 	REPORTS_DIR=$(abspath $(BUILD))/$(1)/reports \
 	OBJECTS_DIR=$(abspath $(BUILD))/$(1)/objects \
-	NUM_CORES=$(NUM_CORES) \
+	NUM_CORES=$(call cores,$(1)) \
 	'DONT_USE_CELLS=$(DONT_USE_CELLS)'
 
 # STAGE STAMPS

@@ -15,3 +15,15 @@ export ECO_SLEW_MARGIN = 10
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 10
 export ECO_DRT_ITERATIONS = 64
+# Endpoints that repair_timing -hold leaves under ECO_HOLD_MEND_BELOW, half its margin (RSZ-0064),
+# get delay cells on their own pins (scripts/eco.tcl, HOLD MEND): as many as reach
+# ECO_HOLD_MEND_MARGIN, counting ECO_HOLD_MEND_GAIN_PS of hold and ECO_HOLD_MEND_SETUP_PS of setup a
+# cell. The mend margin is twice the repair's, since the one endpoint that the repair left
+# (weight_word[0][43]/SI) read 7.4 ps worse once routed and extracted than in the repair's session.
+# BUFx2 gave 11.4 ps at FF at that pin on sign-off's extraction; 30 ps of setup a cell at SS is the
+# cell's delay there, about 1.5 times that at FF.
+export ECO_HOLD_MEND_CELL = BUFx2_ASAP7_75t_R
+export ECO_HOLD_MEND_MARGIN = 20
+export ECO_HOLD_MEND_GAIN_PS = 10
+export ECO_HOLD_MEND_SETUP_PS = 30
+export ECO_HOLD_MEND_BELOW = 5

@@ -44,7 +44,10 @@ $(BUILD)/%/results/5_3_fillcell.odb: $(BUILD)/%/stamps/route
 # Each step of a partition's ECO_STEPS_NAME repairs on its input's own extraction and writes
 # 5_4_eco_N.odb. The final stage reads 5_route.odb, which is the last step's database.
 eco_args = ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DRT_ITERATIONS=$(ECO_DRT_ITERATIONS)
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DRT_ITERATIONS=$(ECO_DRT_ITERATIONS) \
+	ECO_HOLD_MEND_CELL=$(ECO_HOLD_MEND_CELL) ECO_HOLD_MEND_MARGIN=$(ECO_HOLD_MEND_MARGIN) \
+	ECO_HOLD_MEND_GAIN_PS=$(ECO_HOLD_MEND_GAIN_PS) ECO_HOLD_MEND_SETUP_PS=$(ECO_HOLD_MEND_SETUP_PS) \
+	ECO_HOLD_MEND_BELOW=$(ECO_HOLD_MEND_BELOW)
 ECO_SCRIPTS = $(BACKEND_SCRIPTS) scripts/eco.tcl scripts/extract.tcl
 eco_input = $(if $(filter 1,$(1)),5_3_fillcell,5_4_eco_$(shell expr $(1) - 1))
 

@@ -75,7 +75,12 @@ if {[info exists ::env(PORT_REGISTER_AT_PIN)] && $::env(PORT_REGISTER_AT_PIN) eq
     if {[$bterm getIoType] ne "INPUT"} continue
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getName] in {clk scan_en test_mode}} continue
-    # Through single-load buffers to the first other cell.
+    # Through single-load buffers to the first other cell. Where the last net also feeds other cells
+    # and exactly one of its loads is a register's data pin, that register is the input's receive
+    # register and moves alone: rst_n reaches rst_receive_n and the test-mode reset select, and the
+    # placer had put both by the reset's fan-out, 193 um from the pin, where the input path missed
+    # setup by 5.7 ps at SS (shared partition, trial of runs/shared_input_chains.rst). The other
+    # loads stay; the register's output has a whole period to reach them.
     set load ""
     for {set depth 0} {$depth < 4} {incr depth} {
       set loads {}
@@ -83,6 +88,20 @@ if {[info exists ::env(PORT_REGISTER_AT_PIN)] && $::env(PORT_REGISTER_AT_PIN) eq
         if {[$iterm isInputSignal]} {
           lappend loads $iterm
         }
+      }
+      if {[llength $loads] > 1} {
+        set registers {}
+        foreach iterm $loads {
+          if {[[$iterm getMTerm] getName] eq "D" && [[[$iterm getInst] getMaster] isSequential]} {
+            lappend registers $iterm
+          }
+        }
+        set load [expr {[llength $registers] == 1 ? [lindex $registers 0] : ""}]
+        if {$load ne ""} {
+          puts "cts: input [$bterm getName] reaches [[$load getInst] getName] and\
+            [expr {[llength $loads] - 1}] other loads"
+        }
+        break
       }
       if {[llength $loads] != 1} {
         set load ""

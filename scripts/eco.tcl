@@ -204,6 +204,62 @@ foreach net [$block getNets] {
 }
 log_cmd global_route -start_incremental
 
+# HOLD MEND
+# repair_timing -hold can stop short of its margin on an endpoint (RSZ-0064) and stay there through
+# every later iteration. On the shared partition weight_word[0][43]/SI, fed from scan_in[3] through
+# its pin buffer over 100 um of wire, stayed at +0.9 ps against the 10 ps margin while 49 buffers
+# went in elsewhere, and read -6.5 ps once routed and extracted and -8.2 ps at sign-off (FF, trial of
+# runs/shared_input_chains.rst). Each endpoint that the repair left under ECO_HOLD_MEND_BELOW at
+# either scene (the repair stops within a few tenths of its margin elsewhere, and those stay as they
+# are) gets delay cells of ECO_HOLD_MEND_CELL on its own pin, as many as reach ECO_HOLD_MEND_MARGIN at
+# ECO_HOLD_MEND_GAIN_PS each, as long as its setup slack at the slow scene, less
+# ECO_HOLD_MEND_SETUP_PS a cell, stays above the setup margin. The gain is what one BUFx2 at that pin
+# gave at FF on sign-off's extraction: 20.5 ps of delay less 9.1 ps of hold time, since the sharper
+# slew at SI raises the flop's hold time. Slack is not read again after an insertion: the net that
+# the cell splits loses its extracted parasitics in this session.
+proc mend_hold {} {
+  set cell [lindex [get_lib_cells */$::env(ECO_HOLD_MEND_CELL)] 0]
+  if {$cell eq ""} {
+    error "no library cell $::env(ECO_HOLD_MEND_CELL) for the hold mend"
+  }
+  set ends [dict create]
+  foreach scene {fast slow} {
+    foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MEND_BELOW) -sort_by_slack] {
+      set pin [$end pin]
+      if {[$pin is_top_level_port]} continue
+      set name [get_full_name $pin]
+      set slack [sta::time_sta_ui [$end slack]]
+      if {![dict exists $ends $name] || $slack < [dict get $ends $name]} {
+        dict set ends $name $slack
+      }
+    }
+  }
+  set added 0
+  dict for {name slack} $ends {
+    set pin [get_pins $name]
+    set count [expr {int(ceil(($::env(ECO_HOLD_MEND_MARGIN) - $slack) / $::env(ECO_HOLD_MEND_GAIN_PS)))}]
+    set setup_paths [find_timing_paths -path_delay max -scenes slow -to $pin -group_path_count 1]
+    set setup [expr {[llength $setup_paths] ? [sta::time_sta_ui [[lindex $setup_paths 0] slack]] : 1e6}]
+    set room [expr {int(floor(($setup - $::env(ECO_SETUP_MARGIN)) / $::env(ECO_HOLD_MEND_SETUP_PS)))}]
+    if {$room < $count} {
+      puts [format "ECO hold mend: %s at %.1f ps wants %d cells, setup slack %.1f ps leaves room for %d" \
+        $name $slack $count $setup $room]
+      set count [expr {max($room, 0)}]
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    lassign [$inst getLocation] x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $cell -load_pins $pin -location [list [expr {$x / double($dbu)}] \
+        [expr {$y / double($dbu)}]] -buffer_name hold_mend -net_name hold_mend
+      incr added
+    }
+    puts [format "ECO hold mend: %s at %.1f ps, %d cells, setup slack %.1f ps" $name $slack $count $setup]
+  }
+  puts "ECO hold mend: $added cells on [dict size $ends] endpoints"
+}
+
 # REPAIR
 # Nets that repair adds have no parasitics until the next step's extraction (EST-0027), so a step
 # that adds buffers is followed by one that reads them extracted. Sizing keeps every net and so its
@@ -220,6 +276,7 @@ if {$::env(ECO_REPAIR) ne "design"} {
   log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$sizing -verbose
   log_cmd repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) \
     -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  mend_hold
 }
 
 # LEGALISE
