@@ -8,7 +8,12 @@
 # Each step legalises only the cells that it added or resized, and then routes every signal net
 # again from the guides, which the incremental global route has brought up to date.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_INPUT).odb 5_1_grt.sdc
+# The constraints are read once the extraction is in (read_extraction), so the session starts with
+# none.
+set deferred [open $::env(RESULTS_DIR)/eco_deferred.sdc w]
+puts $deferred "# constraints follow the extraction"
+close $deferred
+load_design $::env(ECO_INPUT).odb eco_deferred.sdc
 set script_dir [file dirname [info script]]
 source [file join $script_dir partition_reports.tcl]
 
@@ -16,7 +21,6 @@ if {[lsearch -exact {design timing setup all} $::env(ECO_REPAIR)] < 0} {
   error "ECO_REPAIR is $::env(ECO_REPAIR), not design, timing, setup or all"
 }
 set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
 set_placement_padding -global \
@@ -39,6 +43,19 @@ proc read_extraction {stem} {
   }
   read_spef -corner slow $::env(ECO_EXTRACT_SPEF)
   read_spef -corner fast $::env(ECO_EXTRACT_SPEF)
+
+  # The SDC is read on the first extraction, so that its reference registers (at_mean_arrival) are
+  # chosen on the extracted clock as sign-off chooses them. The stage's written copy keeps the
+  # registers chosen at an earlier stage: on the routed top, the hold repair read s_axis_tvalid to
+  # u_ingress.beat_valid at +5.2 ps at FF, sign-off -3.8 ps, and a session that read the SDC after
+  # the SPEF -3.3 ps. It is read once, since OpenSTA can't replace an input delay that has a
+  # reference pin.
+  if {![info exists ::constraints_read]} {
+    set ::clock_tree_built 1
+    source $::env(PARTITION_SDC)
+    set_propagated_clock [all_clocks]
+    set ::constraints_read 1
+  }
 }
 
 # FIGURES
