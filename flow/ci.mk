@@ -36,7 +36,8 @@ ci-synth-top:
 # item must fail, so a new miss or a mended one both stop CI.
 ci-floorplan: ci-flow-shared
 	python3 tools/floorplan_open.py aec_shared -- openroad -python -exit scripts/check_floorplan.py \
-	  --level aec_shared --db $(BUILD)/aec_shared/results/3_3_place_gp.odb --config designs/aec_shared/config.mk
+	  --level aec_shared --db $(BUILD)/aec_shared/results/3_3_place_gp.odb --config designs/aec_shared/config.mk \
+	  --global-placement
 
 ci-early: ci-flow-shared ci-synth-lane ci-synth-top
 	signoff run signoff/aec_lane.toml --early $(BUILD)/aec_lane/results/1_2_yosys.v

@@ -184,31 +184,38 @@ stage-timing-aec_top:
 
 # FLOORPLAN CHECK
 # Each level's placed database against its floorplan and scan targets. FLOORPLAN_STAGE picks the
-# database, 3_place (detailed placement) unless given.
+# database, 3_place (detailed placement) unless given. Before detailed placement the cells are not
+# legal, so they are not held to the macro halos.
 FLOORPLAN_STAGE ?= 3_place
+FLOORPLAN_UNLEGALISED = $(if $(filter 3_1_% 3_2_% 3_3_% 3_4_%,$(FLOORPLAN_STAGE)),--global-placement)
 LEVELS = aec_lane aec_shared aec_top
 .PHONY: $(addprefix check-floorplan-,$(LEVELS)) test-floorplan-check
 $(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%:
 	openroad -python -exit scripts/check_floorplan.py --level $* \
-	  --db $(BUILD)/$*/results/$(FLOORPLAN_STAGE).odb --config designs/$*/config.mk
+	  --db $(BUILD)/$*/results/$(FLOORPLAN_STAGE).odb --config designs/$*/config.mk $(FLOORPLAN_UNLEGALISED)
 
-# Each case under tests/cases/floorplan_* damages a copy of the top's placed database (damage.tcl),
-# gives other settings (config.mk) or names another database (db). The check must fail on the item
-# named in its expect file.
+# Each case under tests/cases/floorplan_* damages a copy of a placed database (damage.tcl), gives other
+# settings (config.mk), names another database (db) or adds arguments (args). The database and settings
+# are the top's unless the case names a level (level). The check must fail on the item named in its
+# expect file.
 FLOORPLAN_CASES = $(notdir $(wildcard tests/cases/floorplan_*))
+floorplan_case_level = $(or $(if $(wildcard tests/cases/$(1)/level),$(shell cat tests/cases/$(1)/level)),aec_top)
 test-floorplan-check: $(addprefix floorplan-case-,$(FLOORPLAN_CASES))
-floorplan-case-%: $(TOP_BUILD)/results/$(FLOORPLAN_STAGE).odb
+$(foreach case,$(FLOORPLAN_CASES),$(eval floorplan-case-$(case): \
+  $(BUILD)/$(call floorplan_case_level,$(case))/results/$(FLOORPLAN_STAGE).odb))
+floorplan-case-%:
 	@mkdir -p $(TOP_BUILD)/floorplan_cases
-	@case=tests/cases/$*; out=$(TOP_BUILD)/floorplan_cases/$*; \
-	db=$(TOP_BUILD)/results/$(FLOORPLAN_STAGE).odb; config=designs/aec_top/config.mk; \
+	@case=tests/cases/$*; out=$(TOP_BUILD)/floorplan_cases/$*; level=$(call floorplan_case_level,$*); \
+	db=$(BUILD)/$$level/results/$(FLOORPLAN_STAGE).odb; config=designs/$$level/config.mk; arguments=; \
 	if [ -f $$case/damage.tcl ]; then \
 	  CASE_IN=$$db CASE_OUT=$$out.odb openroad -no_init -exit $$case/damage.tcl > $$out.damage.log 2>&1 \
 	    || { echo "$*: damage script failed (see $$out.damage.log)"; exit 1; }; \
 	  db=$$out.odb; fi; \
 	if [ -f $$case/db ]; then db=$$(cat $$case/db); fi; \
 	if [ -f $$case/config.mk ]; then config=$$case/config.mk; fi; \
+	if [ -f $$case/args ]; then arguments=$$(cat $$case/args); fi; \
 	expected=$$(cat $$case/expect); \
-	if openroad -python -exit scripts/check_floorplan.py --level aec_top --db $$db --config $$config \
+	if openroad -python -exit scripts/check_floorplan.py --level $$level --db $$db --config $$config $$arguments \
 	    > $$out.log 2>&1; then echo "$*: the floorplan check passed a bad input"; exit 1; fi; \
 	if grep -q "^FAIL $$expected:" $$out.log; then echo "$*: failed on $$expected as it must"; \
 	else echo "$*: failed, but not on $$expected (see $$out.log)"; exit 1; fi

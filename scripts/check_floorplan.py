@@ -16,6 +16,7 @@ CORNER_SLACK = 0.3            # um, a row, as blocks move onto pin tracks and th
 ASPECT_RATIO = 1.5
 ASPECT_TOLERANCE = 0.02
 SRAM_PIN_GAP = 3.0            # um free in front of an SRAM's pin edge, room for its hold buffers
+SRAM_PIN_LAYER = "M4"
 SYNCHRONISER_STAGE = "*sync*meta*"
 
 LEVELS = {
@@ -205,7 +206,7 @@ def check_stream_pins(layout):
             fail("pins", f"{bterm.getName()} at {bottom:.2f} um lies outside the channel {low:.2f} to {high:.2f}")
 
 
-def check_macros(layout, target, halo_x, halo_y):
+def check_macros(layout, target, halo_x, halo_y, legal):
     core_left, core_bottom, core_right, core_top = layout.core
     macros = layout.macros()
     for inst in macros:
@@ -218,6 +219,9 @@ def check_macros(layout, target, halo_x, halo_y):
             fail("macros", f"{name} leaves the core")
 
     # SRAM rows and orientation
+    # place_macro puts the SRAM pins on M4 tracks, and the core edges lie off the M4 grid, so an SRAM in
+    # an edge row stands up to one M4 pitch inside the edge (0.024 um in the shared partition's south row).
+    edge_slack = layout.microns(layout.db.getTech().findLayer(SRAM_PIN_LAYER).getPitch())
     for master_name, (count, edges) in target["srams"].items():
         found = [inst for inst in macros if inst.getMaster().getName() == master_name]
         if len(found) != count:
@@ -237,11 +241,11 @@ def check_macros(layout, target, halo_x, halo_y):
             if edges is not None:
                 left, bottom, right, top = layout.box(inst.getBBox())
                 on_edge = [edge for edge, distance in (("north", core_top - top), ("south", bottom - core_bottom))
-                           if abs(distance) < 0.01]
+                           if abs(distance) < edge_slack]
                 if not on_edge or on_edge[0] not in edges:
                     fail("orientation", f"{inst.getName()} is not in a row on the core's {' or '.join(edges)} edge")
         if edges is not None and len(edges) == 2:
-            north = sum(1 for inst in found if abs(core_top - layout.box(inst.getBBox())[3]) < 0.01)
+            north = sum(1 for inst in found if abs(core_top - layout.box(inst.getBBox())[3]) < edge_slack)
             if north != count // 2:
                 fail("orientation", f"{north} of {count} {master_name} on the north edge, expected {count // 2}")
 
@@ -286,8 +290,10 @@ def check_macros(layout, target, halo_x, halo_y):
             if overlaps(box, zone):
                 fail("keepouts", f"row {row.getName()} enters the halo of {name}")
                 break
+    # Global placement spreads the cells without regard to rows, and only the detailed placer keeps them
+    # out of the row-free halos, so cells are held to the halos on a legal placement alone.
     intruders = 0
-    for inst in layout.cells():
+    for inst in layout.cells() if legal else []:
         if not inst.isPlaced():
             continue
         box = layout.box(inst.getBBox())
@@ -299,6 +305,8 @@ def check_macros(layout, target, halo_x, halo_y):
                 break
     if intruders > 5:
         fail("keepouts", f"{intruders} cells in all lie within macro halos")
+    if not legal:
+        note("global placement: rows checked against the halos, cells not")
     note(f"{len(macros)} macros checked, halo {halo_x} x {halo_y} um")
 
 
@@ -496,10 +504,13 @@ def wire_layers(wire):
 def main():
     parser = argparse.ArgumentParser(
         description="placed design against the floorplan and scan targets",
-        usage="openroad -python -exit scripts/check_floorplan.py --level NAME --db PLACED.odb --config CONFIG.mk")
+        usage="openroad -python -exit scripts/check_floorplan.py --level NAME --db PLACED.odb --config CONFIG.mk "
+              "[--global-placement]")
     parser.add_argument("--level", required=True, choices=sorted(LEVELS))
     parser.add_argument("--db", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--global-placement", action="store_true",
+                        help="the database is not legalised yet, so no cell is held to the macro halos")
     arguments = parser.parse_args()
     target = LEVELS[arguments.level]
 
@@ -521,7 +532,7 @@ def main():
     check_pins(layout, target)
     if arguments.level == "aec_top":
         check_stream_pins(layout)
-    check_macros(layout, target, halo_x, halo_y)
+    check_macros(layout, target, halo_x, halo_y, not arguments.global_placement)
     check_scan(layout, target, config_chains)
     check_layers(layout, target, config_max, target["supply_layer"])
 

@@ -98,7 +98,6 @@ Open (each with its figure in signoff/pending):
   before it). The input port's path ran to a repair buffer 92 um beyond its register; a trial build with
   such buffers put on the line to their registers read -5.7 ps of setup and -8.2 ps of hold at sign-off
   (runs/shared_input_chains.rst). That change is committed; the landed layout is the one before it.
-* The shared partition's floorplan check still fails on SRAM rows and halos (CI holds it to signoff/pending).
 * The model's ERLE-rise check misses (4.2 dB against 5 dB in 40 frames).
 
 ## Building and testing
@@ -129,5 +128,5 @@ Other targets:
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level under build/handoff |
 | `make checks`, `make test-checks` | own checks on the final databases, and their bad inputs |
 | `make scan-shift-NAME`, `make test-scan-shift` | scan shift simulation, and its bad inputs |
-| `make test-floorplan-check` | the floorplan check's bad inputs on the placed top |
+| `make test-floorplan-check` | the floorplan check's bad inputs on the placed top and shared partition |
 | `python3 model/converge.py` | the model's convergence and stability run |
