@@ -82,7 +82,8 @@ passed. Runs marked as after the first clock tree cannot start before a clock tr
        floor of 0x0001_0000 in hardware, the denominator is formed at 38 bits, and weight updates saturate.
      - ``model/converge.py`` with playback stopping and restarting and with silent and full-scale references,
        ``test=workload`` with silent and full-scale references, ``test=regs`` with ``DELTA`` below its floor
-     - open: the bench runs pass, the model run misses its ERLE-rise check
+     - open: the bench runs pass, the model run misses its ERLE-rise check, whose target is beyond the
+       convergence rate of a 32-weight NLMS filter (runs/model_erle_rise.rst)
    * - L6
      - The first beat after idle can reach a partition before its clock gate opens.
      - minor

@@ -195,8 +195,10 @@ def main():
     if not checks[0][1]:
         erle_note = "\n\n" + textwrap.fill(
             f"The first check failed. ERLE gained {before_pause - start:.1f} dB over the first 40 frames, short of "
-            "the 5 dB it asks for. The misalignment fell steadily over the same frames, so the filter converges, "
-            "but slowly, as noted below.", 115)
+            "the 5 dB it asks for. The misalignment fell steadily over the same frames, so the filter converges. "
+            "No step, normaliser or deviation share of the model reaches 5 dB on this scene, because 5 dB between "
+            "windows 30 frames apart is faster than NLMS with 32 weights a bin converges at any step "
+            "(runs/model_erle_rise.rst).", 115)
 
     # step size comparison
     step_lines = []

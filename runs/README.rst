@@ -72,13 +72,13 @@ and the router's markers for DRC); the top's row is its first routed pass, on th
 Records: first_synthesis.rst, placement.rst (the placement rows and the CMAC comparison), partition_outline.rst
 (the partitions' outlines from their first synthesis), partition_placement.rst (the partitions through detailed
 placement and the setup repair after it, which its placement repair rows follow), flow_gate.rst,
-model_convergence.rst, partition_route.rst (the partitions' clock trees, the channel keep-outs and global
-routing), top_placement.rst (the top through detailed placement, its strip region, the setup repair
-after it and the SRAM's pin access), top_route.rst (the top's scan, H-tree, global and detailed route,
-and the gathered read path and error tree), top_route_2.rst (the top's second pass: resistance-aware global
-route, the shared tap matched on the global routes, the M6 and M7 straps), top_eco.rst (the top's routed
-ECO stage and its sign-off), lane_outline.rst (the lane's outline at 54%, in a build of its own), shared_clock.rst (the shared
-partition's balanced tree and input buffers, in a build of its own).
+model_convergence.rst, model_erle_rise.rst (the cause of the model's ERLE-rise miss), partition_route.rst (the
+partitions' clock trees, the channel keep-outs and global routing), top_placement.rst (the top through detailed
+placement, its strip region, the setup repair after it and the SRAM's pin access), top_route.rst (the top's scan,
+H-tree, global and detailed route, and the gathered read path and error tree), top_route_2.rst (the top's second
+pass: resistance-aware global route, the shared tap matched on the global routes, the M6 and M7 straps),
+top_eco.rst (the top's routed ECO stage and its sign-off), lane_outline.rst (the lane's outline at 54%, in a build
+of its own), shared_clock.rst (the shared partition's balanced tree and input buffers, in a build of its own).
 signoff.csv (sign-off runs recorded with --record), mutants.rst (the surviving mutants), scan_shift.rst,
 own_checks.rst. Layout pictures: aec_lane_placed.png, aec_shared_placed.png, aec_top_placed.png,
 aec_lane_routed.png, aec_shared_routed.png, aec_top_routed.png. partition_eco.rst holds the partitions'

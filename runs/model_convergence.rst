@@ -183,7 +183,9 @@ no weight saturates in any run                                                  
 ================================================================================================================================  ======
 
 The first check failed. ERLE gained 4.2 dB over the first 40 frames, short of the 5 dB it asks for. The
-misalignment fell steadily over the same frames, so the filter converges, but slowly, as noted below.
+misalignment fell steadily over the same frames, so the filter converges. No step, normaliser or deviation share of
+the model reaches 5 dB on this scene, because 5 dB between windows 30 frames apart is faster than NLMS with 32
+weights a bin converges at any step (runs/model_erle_rise.rst).
 
 What this does not show
 =======================

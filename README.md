@@ -98,7 +98,9 @@ Open (each with its figure in signoff/pending):
   before it). The input port's path ran to a repair buffer 92 um beyond its register; a trial build with
   such buffers put on the line to their registers read -5.7 ps of setup and -8.2 ps of hold at sign-off
   (runs/shared_input_chains.rst). That change is committed; the landed layout is the one before it.
-* The model's ERLE-rise check misses (4.2 dB against 5 dB in 40 frames).
+* The model's ERLE-rise check misses (4.2 dB against 5 dB in 40 frames). The target asks for a faster rate than
+  NLMS with 32 weights a bin reaches at any step (floating-point NLMS gains 3.7 dB on the same scene), and neither
+  the 0.5 step limit, the normaliser nor the deviation filter's share brings it to 5 dB (runs/model_erle_rise.rst).
 
 ## Building and testing
 
@@ -130,3 +132,4 @@ Other targets:
 | `make scan-shift-NAME`, `make test-scan-shift` | scan shift simulation, and its bad inputs |
 | `make test-floorplan-check` | the floorplan check's bad inputs on the placed top and shared partition |
 | `python3 model/converge.py` | the model's convergence and stability run |
+| `python3 model/erle_rise.py` | the ERLE-rise miss against the step limit, the normaliser, the deviation share and the NLMS rate (runs/model_erle_rise.rst) |
