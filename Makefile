@@ -78,6 +78,11 @@ $(addprefix floorplan-,$(PARTITIONS)): floorplan-%: $(BUILD)/%/results/2_floorpl
 $(addprefix global-place-,$(PARTITIONS)): global-place-%: $(BUILD)/%/results/3_3_place_gp.odb
 $(addprefix place-,$(PARTITIONS)): place-%: $(BUILD)/%/results/3_place.odb
 
+# One CMAC's cell count, synthesised alone with the partitions' settings.
+.PHONY: synth-cmac
+synth-cmac: $(BUILD)/aec_cmac/results/1_synth.odb
+	@grep -E 'Chip area|cells$$' $(BUILD)/aec_cmac/reports/synth_stat.txt | tail -n 2
+
 # PLACED REPORTS
 # Slack after global placement, after detailed placement and after the repair that follows it, with
 # the worst paths, in the partition's logs folder.

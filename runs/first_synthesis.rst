@@ -27,8 +27,10 @@ Why the counts are high
 =======================
 
 * ``-noabc`` maps wide adders and multipliers gate by gate. One ``aec_cmac`` (four 32x16 products, two 56-bit
-  accumulators, the saturating weight update) is 18,525 cells on its own (``build/lead_exp/A``). The same unit
-  through ABC's speed script is 16,678 cells but 393 ps short at floorplan, against 54 ps short with ``-noabc``,
+  accumulators, the saturating weight update) was 18,525 cells on its own in a synthesis of the unit alone,
+  from a build folder that no target makes. ``make synth-cmac``, added since, synthesises it alone with the
+  partitions' settings: 17,580 cells and 2,244.7 um2 on the frozen RTL. The same unit through ABC's speed
+  script was 16,678 cells but 393 ps short at floorplan, against 54 ps short with ``-noabc``,
   so the flow keeps ``-noabc``.
 * ASAP7 has no flop with an enable, so every held register carries a mux. The egress FIFO alone is about 1,280
   storage flops with their muxes, and the SRAM read-data registers are 1,536 flops in the shared partition.
