@@ -244,9 +244,13 @@ def is_kind(master, pattern):
     return bool(match and pattern.match(match.group(1)))
 
 
-def trace_chain(design, chain):
-    """Follows scan_in[chain] through buffers, inverters, lockups and scan flops to a scan_out port."""
+def trace_chain(design, chain, links=None):
+    """Follows scan_in[chain] through buffers, inverters, lockups and scan flops to a scan_out port.
+
+    If links is a list, it gets the parity of the inverters on each link into a flop and on the last
+    link to scan_out, not counting the flops' own inversion."""
     stack = []
+    link = 0
     module = design.modules[design.top]
     net = f"scan_in[{chain}]"
     flops = []
@@ -286,12 +290,16 @@ def trace_chain(design, chain):
             return flops, inversions, f"chain {chain} forks after {where} into {names}"
         kind, target, parity = targets[0]
         inversions += parity
+        link += parity
         if kind == "flop":
             name = "/".join([frame.name for frame, _ in stack] + [target.name])
             if name in seen:
                 return flops, inversions, f"chain {chain} loops at {name}"
             seen.add(name)
             flops.append(name)
+            if links is not None:
+                links.append(link % 2)
+            link = 0
             inversions += 1
             where = name
             outputs = target.connections.get("QN", [])
@@ -307,6 +315,8 @@ def trace_chain(design, chain):
         elif not stack:
             if target != f"scan_out[{chain}]":
                 return flops, inversions, f"chain {chain} ends at {target}"
+            if links is not None:
+                links.append(link % 2)
             return flops, inversions, None
         else:
             instance, parent = stack.pop()
