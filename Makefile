@@ -135,3 +135,4 @@ $(addprefix flow-gate-case-,$(GATE_CASES)): flow-gate-case-%: $(BUILD)/aec_share
 -include flow/checks.mk
 -include flow/scan.mk
 -include flow/signoff.mk
+-include flow/handoff.mk

@@ -1,0 +1,78 @@
+# HAND-OFF REPORTS
+# Tables that go with the hand-off views: the partitions' port budgets beside flat timing, the clock
+# insertion and taps at SS and FF, and the scan chains with their shift protocol and a STIL file.
+# Every input can be given on the command line (HANDOFF_<level>_NETLIST, _SPEF, _SDC), and the
+# libraries are those of the own checks (CHECK_ss_LIBERTY, CHECK_ff_LIBERTY).
+HANDOFF_LEVELS = aec_lane aec_shared aec_top
+HANDOFF_REPORTS ?= $(BUILD)/handoff/reports
+HANDOFF_THREADS ?= 2
+$(foreach level,$(HANDOFF_LEVELS),$(eval HANDOFF_$(level)_NETLIST ?= $(BUILD)/$(level)/results/6_final.v))
+$(foreach level,$(HANDOFF_LEVELS),$(eval HANDOFF_$(level)_SPEF ?= $(BUILD)/$(level)/results/6_final.spef))
+$(foreach level,$(HANDOFF_LEVELS),$(eval HANDOFF_$(level)_SDC ?= constraints/$(level).sdc))
+HANDOFF_INSERTION_LIMIT = 595
+HANDOFF_RECORDS = $(HANDOFF_REPORTS)/records
+
+# One flat session in the functional mode at corner (2), with the script's own settings (3).
+handoff_session = env FLAT_MODE=func FLAT_CORNER=$(2) FLAT_LIBERTY='$(CHECK_$(2)_LIBERTY)' \
+	FLAT_TOP_NETLIST=$(HANDOFF_aec_top_NETLIST) FLAT_LANE_NETLIST=$(HANDOFF_aec_lane_NETLIST) \
+	FLAT_SHARED_NETLIST=$(HANDOFF_aec_shared_NETLIST) FLAT_TOP_SPEF=$(HANDOFF_aec_top_SPEF) \
+	FLAT_LANE_SPEF=$(HANDOFF_aec_lane_SPEF) FLAT_SHARED_SPEF=$(HANDOFF_aec_shared_SPEF) \
+	FLAT_SDC=$(HANDOFF_aec_top_SDC) $(3) \
+	sta -no_splash -threads $(HANDOFF_THREADS) -exit tools/handoff/$(1).tcl
+handoff_inputs = $(foreach level,$(HANDOFF_LEVELS),--input '$(level) netlist $(HANDOFF_$(level)_NETLIST)' \
+	--input '$(level) parasitics $(HANDOFF_$(level)_SPEF)')
+
+# The sessions' logs go to HANDOFF_REPORTS/logs, through the own checks' runner.
+.PHONY: handoff-reports report-budgets report-clock report-scan
+handoff-reports: report-budgets report-clock report-scan
+report-budgets report-clock: CHECK_OUT = $(HANDOFF_REPORTS)
+
+report-budgets:
+	@rm -f $(HANDOFF_RECORDS)/budgets.tsv
+	@mkdir -p $(HANDOFF_RECORDS)
+	$(call run_check,budgets,$(call handoff_session,port_budgets,ss,BUDGET_LANE_SDC=$(HANDOFF_aec_lane_SDC) \
+	  BUDGET_SHARED_SDC=$(HANDOFF_aec_shared_SDC) BUDGET_RECORDS=$(HANDOFF_RECORDS)/budgets.tsv))
+	@python3 tools/handoff/tables.py budgets --records $(HANDOFF_RECORDS)/budgets.tsv \
+	  --out $(HANDOFF_REPORTS)/budgets.rst $(handoff_inputs)
+
+report-clock:
+	@rm -f $(HANDOFF_RECORDS)/clock_ss.tsv $(HANDOFF_RECORDS)/clock_ff.tsv
+	@mkdir -p $(HANDOFF_RECORDS)
+	$(call run_check,clock_ss,$(call handoff_session,clock_handoff,ss,CLOCK_RECORDS=$(HANDOFF_RECORDS)/clock_ss.tsv))
+	$(call run_check,clock_ff,$(call handoff_session,clock_handoff,ff,CLOCK_RECORDS=$(HANDOFF_RECORDS)/clock_ff.tsv))
+	@python3 tools/handoff/tables.py clock --records $(HANDOFF_RECORDS)/clock_ss.tsv \
+	  --records $(HANDOFF_RECORDS)/clock_ff.tsv --limit $(HANDOFF_INSERTION_LIMIT) \
+	  --out $(HANDOFF_REPORTS)/clock.rst $(handoff_inputs)
+
+report-scan:
+	@python3 tools/handoff/scan_report.py --top aec_top --chains $(SCAN_CHAINS_aec_top) \
+	  $(foreach level,aec_top aec_lane aec_shared,--netlist $(HANDOFF_$(level)_NETLIST)) \
+	  --constraints $(HANDOFF_aec_top_SDC) --out $(HANDOFF_REPORTS)/scan.rst \
+	  --stil $(HANDOFF_REPORTS)/scan_chains.stil
+
+# BAD INPUTS
+# Each case under tests/cases/handoff_* runs the target that its file target names with other
+# inputs (args), on a copy of one level's netlist changed by a sed script (level, damage.sed), or
+# both. The run must fail with a FAIL line that matches its expect file.
+HANDOFF_CASES = $(patsubst handoff_%,%,$(notdir $(wildcard tests/cases/handoff_*)))
+handoff_netlists = $(foreach level,$(HANDOFF_LEVELS),netlist_$(level)=$(HANDOFF_$(level)_NETLIST);)
+.PHONY: test-handoff-reports $(addprefix handoff-case-,$(HANDOFF_CASES))
+test-handoff-reports:
+	@$(MAKE) --no-print-directory -k -j1 $(addprefix handoff-case-,$(HANDOFF_CASES))
+$(addprefix handoff-case-,$(HANDOFF_CASES)): handoff-case-%:
+	@folder=tests/cases/handoff_$*; out=$(HANDOFF_REPORTS)/cases/$*; rm -rf $$out; mkdir -p $$out; \
+	args="HANDOFF_REPORTS=$$out"; $(handoff_netlists) \
+	if [ -f $$folder/damage.sed ]; then \
+	  level=$$(cat $$folder/level); eval netlist=\$$netlist_$$level; \
+	  sed -f $$folder/damage.sed $$netlist > $$out/$$level.v \
+	    || { echo "$*: the damage failed"; exit 1; }; \
+	  if cmp -s $$netlist $$out/$$level.v; then echo "$*: the damage changed nothing in $$netlist"; exit 1; fi; \
+	  args="$$args HANDOFF_$${level}_NETLIST=$$out/$$level.v"; \
+	fi; \
+	if [ -f $$folder/args ]; then args="$$args $$(cat $$folder/args)"; fi; \
+	expected=$$(cat $$folder/expect); \
+	if $(MAKE) --no-print-directory $$(cat $$folder/target) $$args > $$out/run.log 2>&1; then \
+	  echo "$*: the report passed a bad input (see $$out/run.log)"; exit 1; fi; \
+	if grep -qE "^FAIL $$expected" $$out/run.log; then \
+	  echo "$*: failed on $$expected as it must"; grep -E "^FAIL $$expected" $$out/run.log | head -3; \
+	else echo "$*: failed, but not on $$expected (see $$out/run.log)"; exit 1; fi

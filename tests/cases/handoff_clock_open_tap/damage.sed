@@ -1,0 +1,1 @@
+s/\.clk(clk_tap_u_lane2)/.clk()/

@@ -1,0 +1,1 @@
+s/\.Y(scan_out\[5\])/.Y(scan_case_open)/

@@ -1,0 +1,232 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import sys
+
+
+class ReportError(Exception):
+    pass
+
+
+# RECORDS
+# A session writes one record a line, its kind first and its fields separated by tabs. Every kind
+# has a fixed field count, and the last record is "end".
+BUDGET_FIELDS = {"session": 3, "partition": 7, "group": 14, "end": 2}
+CLOCK_FIELDS = {"session": 3, "sinks": 8, "reg_clk": 2, "tap": 4, "end": 3}
+
+
+def read_records(path, fields):
+    if not os.path.isfile(path):
+        raise ReportError(f"missing file {path}")
+    records = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            values = line.rstrip("\n").split("\t")
+            if values[0] not in fields or len(values) != fields[values[0]]:
+                raise ReportError(f"{path} line {number}: unparsed line '{line.rstrip()}'")
+            records.append(values)
+    if not records or records[-1][0] != "end":
+        raise ReportError(f"{path} has no end record, so the session stopped early")
+    return records
+
+
+def number(text, path):
+    try:
+        return float(text)
+    except ValueError:
+        raise ReportError(f"{path}: '{text}' is not a number")
+
+
+# TABLES
+def simple_table(headers, rows):
+    """A reStructuredText simple table. The first column must never be empty."""
+    columns = list(zip(headers, *rows))
+    widths = [max(len(str(cell)) for cell in column) for column in columns]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(headers, widths)).rstrip(), rule]
+    for row in rows:
+        if str(row[0]) == "":
+            raise ReportError("a table row has an empty first cell")
+        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines) + "\n"
+
+
+def literal(text):
+    return f"``{text}``"
+
+
+def input_lines(lines):
+    """A bullet for each input, with the file that a link points to."""
+    bullets = []
+    for line in lines:
+        path = line.split()[-1]
+        if os.path.islink(path):
+            line = f"{line} (a link to {os.path.realpath(path)})"
+        bullets.append(f"* {line}")
+    return "\n".join(bullets) + "\n"
+
+
+def title(text, mark):
+    return f"{text}\n{mark * len(text)}\n"
+
+
+def write(path, text):
+    os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
+    with open(path, "w") as handle:
+        handle.write(text)
+
+
+# PORT BUDGETS
+def budgets(args):
+    records = read_records(args.records, BUDGET_FIELDS)
+    _, mode, corner = records[0]
+    partitions = [record for record in records if record[0] == "partition"]
+    groups = [record for record in records if record[0] == "group"]
+    if not partitions or not groups:
+        raise ReportError(f"{args.records} holds no partition or no port group")
+    if int(records[-1][1]) != len(groups):
+        raise ReportError(f"{args.records} ends after {records[-1][1]} groups but holds {len(groups)}")
+
+    text = [title("Partition port budgets", "=")]
+    text.append(f"Flat setup timing at {corner.upper()} in the {mode} mode, on the netlists and parasitics named at "
+                "the end. Each partition port is budgeted by the partition's own constraints, which give the "
+                "side away from the partition its input or output delay and leave the rest of the period "
+                "inside. Both are counted from the mean clock arrival at the partition's own flops.")
+    text.append("")
+    text.append("For every endpoint the worst path through a port group is split at the partition's leaf pin "
+                "next to the port, and the wire across the boundary counts outside. Outside, inside and slack "
+                "of a path add up to the period, so inside holds the capture flop's setup time, the clock "
+                "uncertainty and the capture clock's offset from the mean. The outside and inside columns give "
+                "the largest figure over the group's paths, and slack the worst.")
+    text.append("")
+    misses = []
+    for partition in partitions:
+        _, instance, master, constraints, period, mean, flops = partition
+        text.append(title(f"{instance} ({master})", "-"))
+        text.append(f"Mean clock arrival {mean} ps over {int(flops):,} flops. Budgets from "
+                    f"{constraints}, "
+                    f"period {period} ps.")
+        text.append("")
+        rows = []
+        for record in groups:
+            if record[1] != instance:
+                continue
+            (_, _, group, direction, bits, outside_budget, inside_budget, paths, outside, inside, slack,
+             worst_outside, worst_inside, last) = record
+            if int(paths) == 0:
+                rows.append([group, direction, bits, "0", outside_budget, "-", inside_budget, "-", "-", last])
+                continue
+            notes = []
+            for side, figure, budget in (("outside", outside, outside_budget), ("inside", inside, inside_budget)):
+                over = number(figure, args.records) - number(budget, args.records)
+                if over > 0:
+                    notes.append(f"{side} over by {over:.1f}")
+            if number(slack, args.records) < 0:
+                notes.append("negative slack")
+            if notes:
+                misses.append([instance, group, slack, worst_outside, worst_inside, literal(last)])
+            rows.append([group, direction, bits, paths, outside_budget, outside, inside_budget, inside, slack,
+                         ", ".join(notes)])
+        if not rows:
+            raise ReportError(f"{args.records} holds no port group of {instance}")
+        text.append(simple_table(["group", "dir", "bits", "paths", "outside budget", "outside", "inside budget",
+                                  "inside", "slack", "note"], rows))
+
+    text.append(title("Worst paths of the groups with a note", "-"))
+    if misses:
+        text.append("The split of each such group's worst-slack path, in ps.")
+        text.append("")
+        text.append(simple_table(["partition", "group", "slack", "outside", "inside", "endpoint"], misses))
+    else:
+        text.append("Every group is within both budgets and has positive slack.")
+        text.append("")
+    text.append(title("Inputs", "-"))
+    text.append(input_lines(args.input))
+    write(args.out, "\n".join(text))
+    print(f"PASS budgets: {len(groups)} port groups of {len(partitions)} partitions in {args.out}, "
+          f"{len(misses)} with a note")
+
+
+# CLOCK HAND-OFF
+def clock(args):
+    corners = {}
+    for path in args.records:
+        records = read_records(path, CLOCK_FIELDS)
+        _, mode, corner = records[0]
+        if corner in corners:
+            raise ReportError(f"corner {corner} is given twice")
+        corners[corner] = records
+    if not corners:
+        raise ReportError("no clock records given")
+
+    text = [title("Clock hand-off", "=")]
+    text.append(f"Clock arrivals from the clk port in the {mode} mode on the netlists and parasitics named at the "
+                f"end. Figures are late arrivals of the rising edge with the constraints' late derate, at every "
+                f"flop on clk and the clock pin of every SRAM. The block's limit is {args.limit:g} ps of insertion "
+                f"at SS, and the margin is taken against it at both corners.")
+    text.append("")
+    rows = []
+    regions = []
+    taps = []
+    for corner, records in corners.items():
+        sinks = {record[1]: record for record in records if record[0] == "sinks"}
+        if "all" not in sinks:
+            raise ReportError(f"the {corner} records give no figure over all sinks")
+        _, _, count, least, least_pin, most, most_pin, mean = sinks["all"]
+        skew = number(most, corner) - number(least, corner)
+        margin = args.limit - number(most, corner)
+        rows.append([corner.upper(), f"{int(count):,}", least, most, mean, f"{skew:.1f}", f"{margin:.1f}"])
+        for name, record in sinks.items():
+            if name != "all":
+                regions.append([name, corner.upper(), f"{int(record[2]):,}", record[3], record[5], record[7],
+                                literal(record[6])])
+        tap_records = [record for record in records if record[0] == "tap"]
+        if not tap_records:
+            raise ReportError(f"the {corner} records give no tap")
+        arrivals = [number(record[2], corner) for record in tap_records]
+        taps.append([corner.upper()] + [record[2] for record in tap_records]
+                    + [f"{max(arrivals) - min(arrivals):.1f}"])
+        tap_names = [record[1] for record in tap_records]
+        register_flops = [record[1] for record in records if record[0] == "reg_clk"]
+
+    text.append(title("Insertion and skew", "-"))
+    text.append(simple_table(["corner", "sinks", "least", "most", "mean", "skew", f"margin to {args.limit:g}"],
+                             rows))
+    text.append(f"{int(register_flops[0]):,} flops on reg_clk are left out.")
+    text.append("")
+    text.append(title("By partition", "-"))
+    text.append(simple_table(["region", "corner", "sinks", "least", "most", "mean", "latest sink"], regions))
+    text.append(title("H-tree taps", "-"))
+    text.append("A tap's arrival is taken at the nearest cell that the partition's clk pin drives.")
+    text.append("")
+    text.append(simple_table(["corner"] + tap_names + ["spread"], taps))
+    text.append(title("Inputs", "-"))
+    text.append(input_lines(args.input))
+    write(args.out, "\n".join(text))
+    print(f"PASS clock: {len(corners)} corners, {len(regions)} regions and {len(tap_names)} taps in {args.out}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    budget_parser = commands.add_parser("budgets")
+    budget_parser.add_argument("--records", required=True)
+    budget_parser.add_argument("--out", required=True)
+    budget_parser.add_argument("--input", action="append", default=[])
+    clock_parser = commands.add_parser("clock")
+    clock_parser.add_argument("--records", action="append", default=[])
+    clock_parser.add_argument("--limit", type=float, required=True)
+    clock_parser.add_argument("--out", required=True)
+    clock_parser.add_argument("--input", action="append", default=[])
+    args = parser.parse_args()
+    try:
+        {"budgets": budgets, "clock": clock}[args.command](args)
+    except (ReportError, OSError) as error:
+        print(f"FAIL {args.command}: {error}")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

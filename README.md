@@ -129,5 +129,6 @@ Other targets:
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level under build/handoff |
 | `make checks`, `make test-checks` | own checks on the final databases, and their bad inputs |
 | `make scan-shift-NAME`, `make test-scan-shift` | scan shift simulation, and its bad inputs |
+| `make handoff-reports`, `make test-handoff-reports` | port budgets beside flat timing, clock insertion and taps at SS and FF, and the scan chains with their shift protocol and a STIL file, under build/handoff/reports; and their bad inputs |
 | `make test-floorplan-check` | the floorplan check's bad inputs on the placed top |
 | `python3 model/converge.py` | the model's convergence and stability run |
