@@ -84,4 +84,5 @@ own_checks.rst. Layout pictures: aec_lane_placed.png, aec_shared_placed.png, aec
 aec_lane_routed.png, aec_shared_routed.png, aec_top_routed.png. partition_eco.rst holds the partitions'
 routed ECO stage and their sign-off with it. top_rebuild.rst holds the top on the final partitions and outlines,
 and shared_input_chains.rst a trial build of the shared partition with its input chains' buffers on the line to their
-registers.
+registers. reset_gate_starts.rst holds the reset runs on the partitions' gate netlists from random and all-ones
+starts.
