@@ -5,8 +5,8 @@ pennyroyal-aec design review
 The plan was reviewed before design work for faults that a worked case could show, and a second reading of the
 plan against the requirements added L11 to L13, B9 and B10. Findings are grouped by
 kind: ordinary operation (O), limits, errors and mode changes (L), and budgets (B). Every fix below is in the
-specification or the interface specification. A finding stays "planned" until the run that covers it has
-passed. Runs marked as after the first clock tree cannot start before a clock tree has been built.
+specification or the interface specification. A finding's status is "passed" with the run that covers it and
+the record of its figure, "failed" with the figure that misses, or "open" with what is still missing.
 
 .. list-table::
    :header-rows: 1
@@ -41,14 +41,16 @@ passed. Runs marked as after the first clock tree cannot start before a clock tr
      - Bin 0 runs as two real taps on the real form of the CMAC.
      - ``model/check_model.py`` (no leak between DC and Nyquist in bin 0), ``test=workload`` residuals of bin 0
        against the model
-     - planned
+     - passed: ``model/check_model.py`` ("bin 0 keeps DC and Nyquist apart", "bin 0 adapts both taps", 46 of 46
+       checks, runs/reset_gate_starts.rst) and ``test=workload``, whose residuals of bin 0 match the model in the
+       top's sign-off bench (runs/top_rebuild.rst)
    * - O4
      - Counted from the first input beat, capture alone takes about 1,020 cycles (512 microphone beats and 128
        reference beats at one in four), so no schedule meets 4,200 cycles.
      - minor
      - ``FIGURE frame_cycles`` runs from the last input beat to the last residual beat.
      - ``FIGURE frame_cycles`` from ``test=workload`` against 4,200
-     - planned
+     - passed: frame_cycles 4,145 (bench_frame_cycles in runs/signoff.csv)
    * - L1
      - ``m_axis_tready`` held low for 200 cycles mid-process while bins keep launching every 32 cycles loses
        about 20 residual beats.
@@ -72,7 +74,10 @@ passed. Runs marked as after the first clock tree cannot start before a clock tr
      - A clear pass of 256 writes follows the core reset, with ``s_axis_tready`` low until it ends.
      - ``test=resets`` from random start states (several ``+seed``) with an access in the first cycle after
        reset, on RTL and netlists, and the four-state run, whose SRAM models start unknown
-     - partly: the reset runs pass; gate-level starts not run
+     - passed: ``test=reset_traffic`` and ``test=reset_cycles``, ``+seed`` 1 and 2, pass on the RTL and, from
+       three random starts and from all ones, on the top's final netlist with its partitions as RTL
+       (runs/top_rebuild.rst) and on each partition's synthesised and final netlist within the top's bench
+       (runs/reset_gate_starts.rst). The four-state run passes (runs/reset_gate_starts.rst).
    * - L5
      - When playback stops the history still holds loud reference while a fast-smoothed power falls, so the step
        grows many times too large and the filter diverges. A ``DELTA`` of zero with a silent reference divides
@@ -89,20 +94,27 @@ passed. Runs marked as after the first clock tree cannot start before a clock tr
      - minor
      - ``s_axis_tready`` is low in idle. ``s_axis_tvalid`` opens the gates and ``s_axis_tready`` rises after.
      - ``test=workload`` with idle gaps between frames
-     - planned
+     - passed: ``test=malformed`` and ``test=realign`` wait for idle, with the gates closed, before each frame
+       that does not follow an early end, and their residuals match the model in the top's sign-off bench and
+       on its final netlist (runs/top_rebuild.rst). ``test=workload`` plays its frames back to back, so only
+       its first frame starts from idle.
    * - L7
      - A short, long or missing packet leaves a history slot or buffer partly rewritten, which mixes two frames.
      - minor
      - The error is counted, the rest of the slot or buffer is written with zeros, and the frame runs without
        adaptation.
      - ``test=malformed``
-     - planned
+     - passed: ``test=malformed`` in the top's sign-off bench and on its final netlist (runs/top_rebuild.rst),
+       and on the shared partition's netlist in its sign-off (runs/partition_rebuild.rst)
    * - L8
      - A register write mid-frame splits one bin's base and deviation updates between the old and new values.
      - minor
      - ``CTRL``, ``MU`` and ``DELTA`` are copied into shadow registers at frame start.
      - ``test=regs`` with writes mid-frame and in the copy cycle
-     - planned
+     - open: ``test=regs`` passes with each frame's values written while the previous frame runs
+       (runs/top_rebuild.rst), but no run writes in the copy cycle. The testbench offers a frame only after
+       its writes are acknowledged, and writes the next frame's values only after that frame's first beat is
+       taken.
    * - L9
      - A core reset during a register access can cut the core-side acknowledge to a pulse shorter than one
        ``reg_clk`` period.
@@ -110,14 +122,19 @@ passed. Runs marked as after the first clock tree cannot start before a clock tr
      - The interface specification defines the outcome of each reset alone during an access, with exactly one
        ``csr_ack``.
      - ``test=resets`` with each reset in each cycle of the handshake
-     - planned
+     - passed: ``test=reset_cycles``, ``+seed`` 1 and 2, which counts the acknowledges of every access, on the
+       RTL and on the top's final netlist (runs/top_rebuild.rst), and on each partition's netlists
+       (runs/reset_gate_starts.rst)
    * - L10
      - The flow maps flops to ``DFFHQx4``, which has Q. Swapping it for the scan flop, which has only QN,
        inverts the register.
      - minor
      - ``DFFHQx4`` is in DONT_USE_CELLS, and the scan swap script fails on any flop other than ``DFFHQN*``.
      - sign-off equivalence of the netlist against the RTL, scan shift simulation through every chain
-     - planned
+     - passed: sign-off's equivalence proves the next state of every register of each final netlist equal to
+       its synthesised netlist (3,970 in the lane, 5,247 in the shared partition, 3,730 at the top, with
+       ``scan_en`` and ``test_mode`` at 0), and all 16 chains shift through the final netlists in 4,066 cycles
+       (runs/partition_rebuild.rst, runs/top_rebuild.rst). No ``DFFHQx4`` is left in the final netlists.
    * - B1
      - The scalings ``mu * E`` and the error powers need 6 more products a lane bin and 2 more a shared bin,
        which makes 38 cycles a bin and 4,864 a frame.
@@ -125,23 +142,30 @@ passed. Runs marked as after the first clock tree cannot start before a clock tr
      - Each lane and the shared partition have a small multiplier for them. The frame budget is part of the rule
        that sets ``LANE_CMACS``.
      - ``FIGURE frame_cycles`` from ``test=workload`` against 4,200
-     - passed: frame_cycles 4144
+     - passed: frame_cycles 4,145 (bench_frame_cycles in runs/signoff.csv)
    * - B2
      - Top registers hung near the root or at trunk ends get the clock 290 to 410 ps before the partitions'
        registers. That breaks the 100 ps skew and costs thousands of hold buffers at FF.
      - serious
      - Latency is budgeted at the registers, 280 ps within 15 ps at SS in both partition kinds, and the top's
        register groups get leaf trees with the same total latency.
-     - own flat insertion and skew script, after the first clock tree (not yet run)
-     - planned
+     - own flat insertion and skew script (``make check-clock-insertion``), after the first clock tree, run on
+       the final views (runs/top_rebuild.rst)
+     - passed: insertion 526.4 ps against 595 ps and skew 85.6 ps against 100 ps over every flop and SRAM
+       clock pin (runs/top_rebuild.rst, Own checks). The registers average 272.6 ps in the lane and 291.1 ps
+       in the shared partition (runs/partition_rebuild.rst). The H-tree tap spread, 24.3 ps against 20 ps,
+       is a miss of its own.
    * - B3
      - The fakerams need 50 ps of hold on about 4,200 inputs. Buffering them takes about 21,000 hold buffers,
        over 10% of cell area (16% in the shared partition).
      - serious
      - SRAM clock pins run up to 40 ps ahead of their registers, within the skew limit, and are hung on their
        register tree after clock-tree synthesis.
-     - own hold-buffer area script, after the first clock tree (not yet run)
-     - planned
+     - own hold-buffer area script (``make check-hold-buffers``), after the first clock tree, run on the final
+       databases (runs/partition_rebuild.rst, runs/top_rebuild.rst)
+     - passed: hold buffers are 2.22% of the cell area in the lane, 1.04% in the shared partition and 1.39% at
+       the top, against 10%. The lane's SRAM clock pins run 24.2 to 40.8 ps ahead of its registers
+       (runs/partition_rebuild.rst).
    * - B4
      - At 0.145 um² a cell the first outlines were 58% and 54% full against the starting 54% and 52%, and the
        die had no slack.
@@ -154,8 +178,10 @@ passed. Runs marked as after the first clock tree cannot start before a clock tr
      - Insertion read from derated timing leaves 50 to 70 ps of margin, not the 75 ps first claimed.
      - minor
      - Budgets are stated after the derate (525 ps against 595 ps).
-     - own flat insertion and skew script, after the first clock tree (not yet run)
-     - planned
+     - own flat insertion and skew script (``make check-clock-insertion``), after the first clock tree, run on
+       the final views (runs/top_rebuild.rst)
+     - passed: insertion 526.4 ps with the 5% late derate against 595 ps, a margin of 68.6 ps
+       (runs/top_rebuild.rst, Own checks). It is 1.4 ps over the 525 ps budget.
    * - B6
      - The 256x32 is 42 um tall and does not fit upright in the 24 um strip.
      - minor
@@ -169,7 +195,11 @@ passed. Runs marked as after the first clock tree cannot start before a clock tr
      - minor
      - The flow's SDC leaves ``scan_en`` and ``test_mode`` free, and only the sign-off modes set them.
      - sign-off timing in the shift mode at SS and FF
-     - planned
+     - failed: hold at FF in the shift mode misses by 3.7 ps in the shared partition (``scan_in[3]`` to
+       ``weight_word[0][43]/SI``) and by 3.8 ps at the top (``s_axis_tvalid`` to ``u_ingress.beat_valid``),
+       both in signoff/pending (runs/partition_rebuild.rst, runs/top_rebuild.rst). The lane passes. In the
+       shared partition and at the top the shift mode leaves no register clock pin without a clock and no
+       endpoint unconstrained.
    * - L11
      - Nothing marked a frame's start. A core reset during one channel's packet, or a lost packet, shifted
        every later frame by a few channels. All packets still had the right length and distinct channels, so
@@ -219,4 +249,6 @@ passed. Runs marked as after the first clock tree cannot start before a clock tr
      - The top's IR run loads each partition's M5 supply pins with that partition's total workload power and
        fails if a partition has no load.
      - top IR run (``make ir-aec_top``), after routing, with its bad input ``ir_unloaded_partition``
-     - planned: written, not run, since the top is not routed
+     - failed: with every partition loaded (39.94 mW a lane, 77.78 mW in the shared partition) the top's IR
+       run reads 15.40 mV on VDD against 14.0 mV, and 13.90 mV on VSS (runs/top_rebuild.rst, Own checks). The
+       bad input has not been run on a routed top.
