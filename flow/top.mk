@@ -242,6 +242,50 @@ test-ir-check: $(TOP_BUILD)/results/6_final.odb
 	@if grep -q "^FAIL load:" $(TOP_BUILD)/logs/6_ir_case.log; then echo "ir_unloaded_partition: failed on load as it must"; \
 	else echo "ir_unloaded_partition: failed, but not on load (see $(TOP_BUILD)/logs/6_ir_case.log)"; exit 1; fi
 
+# IR STACK
+# Each rail's drop across the levels against the specification's 3% of the nominal supply: the top's
+# drop at every partition copy's supply pins, from the last top IR run's log and voltage files, plus
+# the worst drop of that partition's own sign-off run from its pins. The top's own rows count with
+# the top's drop alone. The target reads the outputs of ir-aec_top and does not run it, since that
+# run stops make when the top misses its own 2%. A partition report that was not run on the
+# partition's database fails the stack.
+TOP_IR_LOG ?= $(TOP_BUILD)/logs/6_ir.log
+TOP_IR_REPORTS ?= $(TOP_BUILD)/reports
+LANE_LAYOUT ?= $(BUILD)/aec_lane/results/6_final.odb
+SHARED_LAYOUT ?= $(BUILD)/aec_shared/results/6_final.odb
+IR_STACK_LIMITS = --supply 0.7 --limit-pct 3
+.PHONY: ir-stack test-ir-stack
+ir-stack:
+	python3 scripts/top/ir_stack.py $(IR_STACK_LIMITS) --log $(TOP_IR_LOG) \
+	  --voltage VDD=$(TOP_IR_REPORTS)/ir_VDD.voltage.csv --voltage VSS=$(TOP_IR_REPORTS)/ir_VSS.voltage.csv \
+	  --partition aec_lane=$(LANE_POWER_REPORT) --partition aec_shared=$(SHARED_POWER_REPORT) \
+	  --layout aec_lane=$(LANE_LAYOUT) --layout aec_shared=$(SHARED_LAYOUT) --report $(TOP_IR_REPORTS)/ir_stack.rpt
+
+# tests/cases/ir_stack holds a small set of inputs that passes. Each tests/cases/ir_stack_* case
+# replaces some of them and names in its expect file the item that the stack must fail on.
+IR_STACK_FILES = 6_ir.log ir_VDD.voltage.csv ir_VSS.voltage.csv aec_lane.json aec_shared.json
+IR_STACK_CASES = $(notdir $(wildcard tests/cases/ir_stack_*))
+ir_stack_case = python3 scripts/top/ir_stack.py $(IR_STACK_LIMITS) --log $(1)/6_ir.log \
+	--voltage VDD=$(1)/ir_VDD.voltage.csv --voltage VSS=$(1)/ir_VSS.voltage.csv \
+	--partition aec_lane=$(1)/aec_lane.json --partition aec_shared=$(1)/aec_shared.json
+test-ir-stack:
+	@mkdir -p $(TOP_BUILD)/ir_stack_cases
+	@if ! $(call ir_stack_case,tests/cases/ir_stack) > $(TOP_BUILD)/ir_stack_cases/ir_stack.log 2>&1; then \
+	  echo "ir_stack: the good inputs failed (see $(TOP_BUILD)/ir_stack_cases/ir_stack.log)"; exit 1; fi
+	@echo "ir_stack: passed as it must"
+	@for case in $(IR_STACK_CASES); do \
+	  inputs=$(TOP_BUILD)/ir_stack_cases/$$case; rm -rf $$inputs; mkdir -p $$inputs; \
+	  cp $(addprefix tests/cases/ir_stack/,$(IR_STACK_FILES)) $$inputs/; \
+	  for file in $(IR_STACK_FILES); do \
+	    if [ -f tests/cases/$$case/$$file ]; then cp tests/cases/$$case/$$file $$inputs/; fi; done; \
+	  if [ -f tests/cases/$$case/absent ]; then (cd $$inputs && rm -f $$(cat $(CURDIR)/tests/cases/$$case/absent)); fi; \
+	  expected=$$(cat tests/cases/$$case/expect); \
+	  if $(call ir_stack_case,$$inputs) > $$inputs.log 2>&1; then \
+	    echo "$$case: the stack passed a bad input"; exit 1; fi; \
+	  if grep -q "^FAIL $$expected:" $$inputs.log; then echo "$$case: failed on $$expected as it must"; \
+	  else echo "$$case: failed, but not on $$expected (see $$inputs.log)"; exit 1; fi; \
+	done
+
 # LAYOUT PICTURE
 .PHONY: image-aec_top
 image-aec_top: $(TOP_BUILD)/results/3_place.odb

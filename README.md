@@ -130,4 +130,5 @@ Other targets:
 | `make checks`, `make test-checks` | own checks on the final databases, and their bad inputs |
 | `make scan-shift-NAME`, `make test-scan-shift` | scan shift simulation, and its bad inputs |
 | `make test-floorplan-check` | the floorplan check's bad inputs on the placed top |
+| `make ir-stack`, `make test-ir-stack` | each rail's drop across the levels (the last top IR run at the partitions' pins plus each partition's own drop) against 3% of 0.7 V, and its bad inputs |
 | `python3 model/converge.py` | the model's convergence and stability run |
