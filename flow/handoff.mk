@@ -1,14 +1,17 @@
 # HAND-OFF REPORTS
-# Tables that go with the hand-off views: the partitions' port budgets beside flat timing, the clock
-# insertion and taps at SS and FF, and the scan chains with their shift protocol and a STIL file.
-# Every input can be given on the command line (HANDOFF_<level>_NETLIST, _SPEF, _SDC), and the
-# libraries are those of the own checks (CHECK_ss_LIBERTY, CHECK_ff_LIBERTY).
+# Tables that go with the hand-off views: the top's pins by edge and layer, the partitions' port
+# budgets beside flat timing, the clock insertion and taps at SS and FF, and the scan chains with
+# their shift protocol and a STIL file. Every input can be given on the command line
+# (HANDOFF_PINS_DB, HANDOFF_PINS_INTENT, HANDOFF_<level>_NETLIST, _SPEF, _SDC), and the libraries
+# are those of the own checks (CHECK_ss_LIBERTY, CHECK_ff_LIBERTY).
 HANDOFF_LEVELS = aec_lane aec_shared aec_top
 HANDOFF_REPORTS ?= $(BUILD)/handoff/reports
 HANDOFF_THREADS ?= 2
 $(foreach level,$(HANDOFF_LEVELS),$(eval HANDOFF_$(level)_NETLIST ?= $(BUILD)/$(level)/results/6_final.v))
 $(foreach level,$(HANDOFF_LEVELS),$(eval HANDOFF_$(level)_SPEF ?= $(BUILD)/$(level)/results/6_final.spef))
 $(foreach level,$(HANDOFF_LEVELS),$(eval HANDOFF_$(level)_SDC ?= constraints/$(level).sdc))
+HANDOFF_PINS_DB ?= $(BUILD)/aec_top/results/6_final.odb
+HANDOFF_PINS_INTENT ?= scripts/top/pins.tcl
 HANDOFF_INSERTION_LIMIT = 595
 HANDOFF_RECORDS = $(HANDOFF_REPORTS)/records
 
@@ -23,9 +26,16 @@ handoff_inputs = $(foreach level,$(HANDOFF_LEVELS),--input '$(level) netlist $(H
 	--input '$(level) parasitics $(HANDOFF_$(level)_SPEF)')
 
 # The sessions' logs go to HANDOFF_REPORTS/logs, through the own checks' runner.
-.PHONY: handoff-reports report-budgets report-clock report-scan
-handoff-reports: report-budgets report-clock report-scan
-report-budgets report-clock: CHECK_OUT = $(HANDOFF_REPORTS)
+.PHONY: handoff-reports report-pins report-budgets report-clock report-scan
+handoff-reports: report-pins report-budgets report-clock report-scan
+report-pins report-budgets report-clock: CHECK_OUT = $(HANDOFF_REPORTS)
+
+# The pin table fails on a missing database, an unplaced pin or a pin off the edge that the pin
+# script gives it.
+report-pins:
+	@rm -f $(HANDOFF_REPORTS)/pins.rst
+	$(call run_check,pins,openroad -threads 1 -python -exit tools/handoff/pins.py --db $(HANDOFF_PINS_DB) \
+	  --intent $(HANDOFF_PINS_INTENT) --out $(HANDOFF_REPORTS)/pins.rst)
 
 report-budgets:
 	@rm -f $(HANDOFF_RECORDS)/budgets.tsv
@@ -52,8 +62,9 @@ report-scan:
 
 # BAD INPUTS
 # Each case under tests/cases/handoff_* runs the target that its file target names with other
-# inputs (args), on a copy of one level's netlist changed by a sed script (level, damage.sed), or
-# both. The run must fail with a FAIL line that matches its expect file.
+# inputs (args), on a copy of one level's netlist changed by a sed script (level, damage.sed), on a
+# copy of the top's database changed by an OpenROAD Python script (damage.py), or a mix. The run
+# must fail with a FAIL line that matches its expect file.
 HANDOFF_CASES = $(patsubst handoff_%,%,$(notdir $(wildcard tests/cases/handoff_*)))
 handoff_netlists = $(foreach level,$(HANDOFF_LEVELS),netlist_$(level)=$(HANDOFF_$(level)_NETLIST);)
 .PHONY: test-handoff-reports $(addprefix handoff-case-,$(HANDOFF_CASES))
@@ -68,6 +79,11 @@ $(addprefix handoff-case-,$(HANDOFF_CASES)): handoff-case-%:
 	    || { echo "$*: the damage failed"; exit 1; }; \
 	  if cmp -s $$netlist $$out/$$level.v; then echo "$*: the damage changed nothing in $$netlist"; exit 1; fi; \
 	  args="$$args HANDOFF_$${level}_NETLIST=$$out/$$level.v"; \
+	fi; \
+	if [ -f $$folder/damage.py ]; then \
+	  openroad -threads 1 -python -exit $$folder/damage.py $(HANDOFF_PINS_DB) $$out/aec_top.odb > $$out/damage.log 2>&1 \
+	    || { echo "$*: the damage failed (see $$out/damage.log)"; exit 1; }; \
+	  args="$$args HANDOFF_PINS_DB=$$out/aec_top.odb"; \
 	fi; \
 	if [ -f $$folder/args ]; then args="$$args $$(cat $$folder/args)"; fi; \
 	expected=$$(cat $$folder/expect); \

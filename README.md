@@ -130,7 +130,7 @@ Other targets:
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level under build/handoff |
 | `make checks`, `make test-checks` | own checks on the final databases, and their bad inputs |
 | `make scan-shift-NAME`, `make test-scan-shift` | scan shift simulation, and its bad inputs |
-| `make handoff-reports`, `make test-handoff-reports` | port budgets beside flat timing, clock insertion and taps at SS and FF, and the scan chains with their shift protocol and a STIL file, under build/handoff/reports; and their bad inputs |
+| `make handoff-reports`, `make test-handoff-reports` | the top's pins by edge and layer (`make report-pins`), port budgets beside flat timing, clock insertion and taps at SS and FF, and the scan chains with their shift protocol and a STIL file, under build/handoff/reports; and their bad inputs |
 | `make test-floorplan-check` | the floorplan check's bad inputs on the placed top and shared partition |
 | `python3 model/converge.py` | the model's convergence and stability run |
 | `python3 model/erle_rise.py` | the ERLE-rise miss against the step limit, the normaliser, the deviation share and the NLMS rate (runs/model_erle_rise.rst) |
