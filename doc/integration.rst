@@ -2,13 +2,64 @@
 pennyroyal-aec integration notes
 ================================
 
-pennyroyal-aec is delivered as one hard block of about 424 x 282 um in ASAP7, placed once in the SoC between the
-FFT engine and the beamformer. Spectra enter on the west edge, residuals leave on the east edge, and the register
-port, clocks, resets and test ports are on the south edge. What is seen at the ports and registers is given in
-the interface specification.
+pennyroyal-aec is delivered as one hard block in ASAP7, with a die of 481.572 x 321.57 um (core 477.252 x
+317.25 um), placed once in the SoC between the FFT engine and the beamformer. Spectra enter on the west edge,
+residuals leave on the east edge, and the register port, clocks, resets and test ports are on the south edge.
+What is seen at the ports and registers is given in the interface specification.
 
 With ``m_axis_tready`` held high, a frame's residuals are complete within 4,200 ``clk`` cycles (about 3.7 us)
-of its last input beat, far inside the 8 ms frame. Between frames the block's partitions are clock-gated.
+of its last input beat, far inside the 8 ms frame. The testbench's workload run measures 4,145 cycles
+(runs/signoff.csv). Between frames the block's partitions are clock-gated.
+
+The block is not signed off. The layout figures in these notes are those of the last landed build, the top
+on the final partitions and outlines (runs/top_rebuild.rst), and the items still open are listed at the end.
+A change to the shared partition's input chains (runs/shared_input_chains.rst) is committed but has not yet
+been through a landed build, so the next build can move these figures.
+
+Pins
+====
+
+The pin script (scripts/top/pins.tcl) puts each stream in the horizontal channel at the die's mid-height,
+between lane 2 and lane 0 on the west edge and between lane 3 and lane 1 on the east edge, where the ingress
+and the egress sit. On the south edge ``clk`` takes the middle of the die under the H-tree root. The register
+port with ``reg_clk`` and ``reg_rst_n`` takes the strip east of it, and ``rst_n`` and the test ports take the
+strip west of it, east of the reference-power SRAM at the channel's foot.
+
+The table was written by ``make report-pins`` from the top's final database of the run in
+runs/top_rebuild.rst. The target reads every pin's shapes and placement status from the database, and it
+fails on a missing database, on an unplaced pin and on a pin that lies on another edge than the pin script
+gives it. Every signal pin is a 0.024 x 0.084 um shape (along the edge by into the die). A span gives the
+pins' centres in um, x from the die's west side on the south edge and y from its south side on the west and
+east edges. Pins of one group more than 10 um apart are given as separate stretches.
+
+======================  ======  ====  =====  =====  ==================================
+group                   dir     pins  edge   layer  span (um)
+======================  ======  ====  =====  =====  ==================================
+``s_axis_tdata[63:0]``  input   64    west   M4     157.45 to 164.17
+``s_axis_tuser[3:0]``   input   4     west   M4     158.22 to 164.08
+``s_axis_tlast``        input   1     west   M4     160.72
+``s_axis_tready``       output  1     west   M4     163.21
+``s_axis_tvalid``       input   1     west   M4     163.50
+``m_axis_tlast``        output  1     east   M4     157.45
+``m_axis_tdata[63:0]``  output  64    east   M4     157.55 to 164.17
+``m_axis_tuser[3:0]``   output  4     east   M4     158.60 to 162.44
+``m_axis_tready``       input   1     east   M4     162.35
+``m_axis_tvalid``       output  1     east   M4     163.40
+``scan_out[15:0]``      output  16    south  M5     154.76 to 155.34, 232.62 to 238.38
+``scan_in[15:0]``       input   16    south  M5     154.86 to 155.92, 234.54 to 238.76
+``scan_en``             input   1     south  M5     155.53
+``test_mode``           input   1     south  M5     156.01
+``rst_n``               input   1     south  M5     237.61
+``clk``                 input   1     south  M5     240.30
+``csr_wdata[31:0]``     input   32    south  M5     242.80 to 250.57
+``csr_addr[15:0]``      input   16    south  M5     242.89 to 250.86
+``csr_rdata[31:0]``     output  32    south  M5     243.08 to 250.48
+``csr_write``           input   1     south  M5     243.76
+``csr_req``             input   1     south  M5     245.00
+``reg_rst_n``           input   1     south  M5     245.10
+``reg_clk``             input   1     south  M5     249.13
+``csr_ack``             output  1     south  M5     250.67
+======================  ======  ====  =====  =====  ==================================
 
 Clocks
 ======
@@ -29,9 +80,55 @@ Clocks
      - 5.0 ns
      - asynchronous to ``clk``, clocks the register port's side of its crossing
 
-The FFT engine and the beamformer are balanced to an insertion of 595 ps, which is the block's limit from
-``clk`` to every flop and SRAM clock pin, read from derated flat timing at SS. The block's clock tree is planned
-at about 525 ps after the derate. The figure measured at sign-off is pending.
+The SoC needs no timing relation between ``reg_clk`` and ``clk``. Both must run whenever their resets are
+asserted.
+
+Clock balance
+-------------
+
+Both partition kinds build their internal trees to 280 ps at SS from their clock pins, within 15 ps. The
+top's H-tree and leaf trees then bring every flop and SRAM clock pin to at most 595 ps from ``clk``, read from
+derated flat timing at SS. Both figures are the specification's limits.
+
+The FFT engine and the beamformer are balanced to an insertion of 595 ps, and the SoC must balance the block
+to the same 595 ps, as a clock sink whose registers sit 595 ps behind its ``clk`` pin. We do not balance to
+the measured figure, because it will move with the builds that close the open items, while the limit holds
+for every build that passes its checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - measured
+     - run
+   * - tree latency at SS, ``aec_lane``
+     - 280 ps within 15 ps
+     - mean 272.6 ps, registers 257.2 to 284.8 ps
+     - runs/partition_rebuild.rst, routed tree
+   * - tree latency at SS, ``aec_shared``
+     - 280 ps within 15 ps
+     - mean 291.1 ps, registers 278.6 to 307.8 ps
+     - runs/partition_rebuild.rst, routed tree
+   * - insertion from ``clk``, flat, derated, SS
+     - 595 ps
+     - 526.4 ps at a lane register
+     - runs/top_rebuild.rst, ``make checks``
+   * - skew, flat
+     - 100 ps
+     - 85.6 ps, a lane SRAM at 440.8 ps to a lane register at 526.4 ps
+     - runs/top_rebuild.rst, ``make checks``
+   * - H-tree tap spread at SS
+     - 20 ps
+     - 24.3 ps (not met), ``u_lane2`` at 220.6 ps to ``u_lane1`` at 196.2 ps
+     - runs/top_rebuild.rst, ``make clock-report-aec_top``
+
+With the SoC balanced to 595 ps, the block's latest register on this build is clocked 68.6 ps ahead of the
+neighbours' registers at SS, and its earliest sink 154.2 ps ahead. The port delays below are referred to the
+mean clock arrival at the block's own registers, not to 595 ps, so the SoC's timing of the stream paths must
+count that offset. It is best read from flat timing on the hand-off netlist and parasitics. ``make
+report-clock`` tabulates the mean, the extremes and the taps at SS and FF, but it has not yet been run on
+this build.
 
 Resets
 ======
@@ -46,21 +143,45 @@ the block, and its clock must run while it is asserted.
      - minimum length
      - after release
    * - ``rst_n``
-     - 16 ``clk`` cycles
-     - a clear pass of 256 cycles, with ``s_axis_tready`` low
+     - 16 ``clk`` cycles (14.2 ns)
+     - a clear pass of 256 cycles writes every SRAM, with ``s_axis_tready`` low; the block is then idle
    * - ``reg_rst_n``
-     - 8 ``reg_clk`` cycles
+     - 8 ``reg_clk`` cycles (32 ns)
      - the register port accepts a new request
 
+At power-up both resets are asserted with their clocks running. When they are applied together, ``rst_n``
+must stay low for at least 4 ``reg_clk`` cycles and 4 ``clk`` cycles (19.6 ns) after ``reg_rst_n`` falls, on
+top of its own 16 cycles. The register side has then withdrawn any request, and the withdrawal has crossed,
+before the core side of the crossing leaves reset. ``s_axis_tready`` is low from the second ``clk`` edge after
+``rst_n`` falls, and ``csr_ack`` from the third ``reg_clk`` edge after ``reg_rst_n`` falls.
+
 What each reset alone does to the other side, and to an access in flight, is given in the interface
-specification (Resets). At power-up both resets must be asserted with their clocks running.
+specification (Resets, One reset alone).
+
+Spectra input
+=============
+
+A frame is ten packets of 64 beats, channel 0 first. ``s_axis_tready`` is registered and can fall inside a
+packet, so the FFT engine must be able to stall mid-packet. After each accepted beat of a reference packet
+(channels 0 and 1) it is low for 3 cycles, so references are taken at one beat in four cycles, and a
+reference packet holds the port for at least 256 cycles. Microphone packets are taken at one beat a cycle,
+at least 65 cycles a packet, because every packet costs at least one cycle more than its beats. Packet order,
+malformed packets and frame alignment are given in the interface specification (Spectra input).
+
+Register port
+=============
+
+The register port is a four-phase request and acknowledge handshake on ``reg_clk``. An access takes about 4
+``reg_clk`` cycles and 4 ``clk`` cycles, because the register file is in the core domain and the request and
+its completion each cross through a synchroniser. The register map, with addresses, reset values and fields,
+is given in full in the interface specification (Register port, Registers).
 
 Port timing
 ===========
 
-The block is timed with these external delays. They are referred to the mean clock arrival at the block's
-registers, with minimum delays of 0. Every port is assumed to be driven by a ``BUFx2_ASAP7_75t_R`` and to drive
-4 fF.
+The block is timed with these external delays (constraints/aec_top.sdc). They are referred to the mean clock
+arrival at the block's registers, with minimum delays of 0. Every port is assumed to be driven by a
+``BUFx2_ASAP7_75t_R`` and to drive 4 fF.
 
 .. list-table::
    :header-rows: 1
@@ -81,10 +202,18 @@ registers, with minimum delays of 0. Every port is assumed to be driven by a ``B
      - ``reg_clk``
      - 2.0 ns
      - 2.0 ns
+   * - ``scan_in``, ``scan_out``
+     - ``clk`` (chain 15 on ``reg_clk``)
+     - 2.0 ns
+     - 2.0 ns
 
 The spectra input has the larger budget because the FFT engine sits across the audio subsystem. The register
-port's timing is relative to ``reg_clk`` alone. Its handshake crosses into the core inside the block, so the SoC
-needs no timing relation between ``reg_clk`` and ``clk``.
+port's timing is relative to ``reg_clk`` alone. Its handshake crosses into the core inside the block, so the
+SoC needs no timing relation between ``reg_clk`` and ``clk``. The scan budgets hold in both modes. In the
+functional mode only hold is timed on the scan ports.
+
+Note that hold at ``s_axis_tvalid`` is open by 3.8 ps at FF (see the open items). Until it is closed, the
+SoC's minimum delay into that port must be at least 3.8 ps at FF rather than 0.
 
 Test
 ====
@@ -113,39 +242,96 @@ The block is full scan and is signed off in two modes.
    * - chains
      - logic
      - clock
+     - flops a chain
    * - ``scan_in[2n+1:2n]``, n = 0 to 3
      - lane n
      - ``clk``
+     - 1,985 and 1,984
    * - ``scan_in[11:8]``
      - shared partition
      - ``clk``
+     - 1,312, 1,312, 1,312 and 1,310
    * - ``scan_in[14:12]``
      - top logic
      - ``clk``
+     - 1,214, 1,214 and 1,213
    * - ``scan_in[15]``
      - top logic
      - ``reg_clk``
+     - 89
 
-``scan_out`` follows the same numbering. Each chain stays on one clock, so it has no lockup latch. The ASAP7 scan
-flop has only a QN output, so every stage inverts the shifted data. With ``test_mode`` at 1 the synchronised
-resets are replaced by the reset ports, so the tester controls them during capture. ``scan_en`` is also the test
-enable of every clock gate. Chain lengths come from scan insertion and are pending. Capture is not one of the
-sign-off modes, so its timing is not checked.
+``scan_out`` follows the same numbering. The partitions' lengths are those of runs/scan_shift.rst. The top's
+own were traced by ``make report-scan`` on the top netlist of runs/top_rebuild.rst, and they hold 20 flops
+more in all than in runs/scan_shift.rst. All 16 chains of that build shift through in simulation
+(runs/top_rebuild.rst). The longest chain has 1,985 flops, so a load takes 1,985 shift cycles (9.9 us at
+200 MHz). ``make report-scan`` also writes the chains as a STIL file, with every cell in
+shift order and its inversions.
+
+Each chain stays on one clock, so it has no lockup latch. The ASAP7 scan flop has only a QN output, so every
+stage inverts the shifted data. With ``test_mode`` at 1 the synchronised resets are replaced by the reset
+ports, so the tester controls them during capture, and they are released only after ``test_mode`` is set.
+``scan_en`` is also the test enable of every clock gate. Capture is not one of the sign-off modes, so its
+timing is not checked.
 
 Power
 =====
 
-The block's supply is taken on M9. Its grid is designed for feed points on M9 on a 50 um grid for each rail, and
-its static drop from those points is at most 3% of the nominal 0.7 V (21 mV). Drop in the SoC's grid above the
-feed points is outside that figure. The block routes signals on M1 to M7 and uses M8 and M9 for its power mesh.
+The block takes its supply on M9, where each rail's pin is the rail's set of M9 straps across the die. The top
+carries an M8 and M9 mesh with via stacks down to the partitions' M5 straps and to its own rows, and it routes
+signals on M1 to M7. The table comes from the same ``make report-pins`` run as the pin table, with strap
+centres and extents in um.
 
-The 33 SRAMs are taken at 44.8 mW together for the grid design. Power figures for the whole block, at the
-workload's activity and in idle, come from sign-off and are pending.
+=======  ======  =====  ======  =====  =====  ==============  ==============
+pin      use     layer  straps  width  pitch  x centres       y extent
+=======  ======  =====  ======  =====  =====  ==============  ==============
+``VDD``  power   M9     44      1.6    10.8   6.56 to 470.96  2.15 to 319.42
+``VSS``  ground  M9     45      1.6    10.8   4.16 to 479.36  2.15 to 319.42
+=======  ======  =====  ======  =====  =====  ==============  ==============
+
+The IR figures assume that the SoC feeds each rail from above at a bump on every node of a 50 um grid, 9 x 6
+bumps a rail centred on the die (the first at x 40.8, y 35.8 um), each moved onto the nearest M9 strap of its
+rail. A bump is a 16 um pad, which feeds every strap of its rail under it at five points 4 um apart. These
+are sign-off's feed points (signoff/aec_top.power.toml, written by scripts/top/power_sources.py from the
+top's floorplan). The top's own IR run (``make ir-aec_top``) places 16 um bumps at the same 50 um pitch with
+the analysis tool's own bump grid, and it loads each partition with the power of its own sign-off run. Drop
+in the SoC's grid above the feed points is outside these figures, and a sparser feed is not covered by them.
+
+Static drop must not exceed 3% of the nominal 0.7 V (21 mV) from the feed points to the cells, shared out as
+2% (14.0 mV) in the top and 1% (7.0 mV) in a partition (the specification's limits).
+
+.. list-table::
+   :header-rows: 1
+
+   * - analysis
+     - limit
+     - VDD
+     - VSS
+     - run
+   * - sign-off ir, top
+     - 2%
+     - 7.96 mV (1.14%), passes
+     - 1.03%, passes
+     - runs/top_rebuild.rst, sign-off
+   * - own IR run, top, partitions loaded
+     - 14.0 mV
+     - 15.40 mV, not met
+     - 13.90 mV
+     - runs/top_rebuild.rst, ``make ir-aec_top``
+   * - flow's final report, lane, at the SS supply
+     - 7.0 mV
+     - 24.1 mV, not met
+     - not given
+     - signoff/pending (``aec_lane-ir``)
+
+The block draws 252.3 mW on the workload at TT in the top's sign-off, counting each lane at the 39.94 mW and
+the shared partition at the 77.78 mW of their own sign-off runs (runs/signoff.csv). Idle power has not been
+measured.
 
 Hand-off views
 ==============
 
-``make views`` builds the views from the final top-level database.
+``make handoff`` copies the views of each level out of the flow's results. For the block they are taken from
+the top's final database and its sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -153,16 +339,78 @@ Hand-off views
    * - view
      - contents
    * - GDS
-     - full layout of the block
-   * - LEF
-     - outline, pins and obstructions
-   * - Liberty
-     - timing model, one file for each sign-off corner (SS and FF)
+     - full layout of the block, with the partitions' layouts merged in
    * - netlist
-     - flat Verilog netlist with the scan chains
+     - Verilog netlist of the top with the partitions as instances, and each partition's own netlist, with
+       the scan chains
    * - SPEF
-     - extracted parasitics of the flat netlist
+     - extracted parasitics of each level's netlist
    * - SDC
-     - constraints for the functional and shift modes
+     - constraints for the functional and shift modes (constraints/aec_top.sdc)
 
-The H-tree script with its tap-arrival report, the partition abstracts and the port budgets go with the views.
+The top's own LEF and Liberty views are not written yet, so until they are the SoC reads the block's pins
+from the GDS or the pin table above and times it flat. The partitions' LEF and Liberty views (slow, typical
+and fast) are handed off with their levels. ``make handoff-reports`` writes the tables that go with the views:
+the pin table, the partitions' port budgets beside flat timing, the clock insertion and taps at SS and FF,
+and the scan chains with their STIL file. The H-tree script with its tap-arrival report and the partition
+abstracts go with them.
+
+Open items
+==========
+
+These items are open at the time of writing. Each is an entry of signoff/pending, and the record named
+beside it holds its figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - record
+   * - ``aec_shared:slack``
+     - setup -17.8 ps at SS on 6 of 12,151 endpoints, worst from ``refin_data[49]`` to its register; hold
+       -3.7 ps at FF on one endpoint, ``scan_in[3]`` to ``weight_word[0][43]/SI``
+     - runs/partition_rebuild.rst
+   * - ``aec_top:slack``
+     - setup -11.8 ps at SS on 6 of 8,277 endpoints (TNS -43.9 ps), ``u_lane0/err_data[73]`` to
+       ``u_errsum.error_i[41]``; hold -3.8 ps at FF on 2 endpoints, ``s_axis_tvalid`` to
+       ``u_ingress.beat_valid``, in both modes
+     - runs/top_rebuild.rst
+   * - ``aec_top:electrical``
+     - 173 pins over the 0.32 ns slew limit at SS (worst 0.678 ns), 61 at FF
+     - runs/top_rebuild.rst
+   * - ``aec_top:routing``
+     - 6 router markers at the shared partition's edges, 3 of them M4 shorts to the supply straps at x 321.1
+       to 321.3 um, y 30.2 to 31.6 um
+     - runs/top_rebuild.rst
+   * - ``aec_top:lvs``
+     - the 3 shorts, VDD to ``_02965_`` and ``_07002_`` and VSS to ``_03366_``
+     - runs/top_rebuild.rst
+   * - ``aec_top:drc``
+     - 6 M4.AUX.3 (M4 may not bend) on the wires of the 3 shorts
+     - runs/top_rebuild.rst
+   * - ``aec_top:levels``
+     - the shared partition's sign-off is OPEN on slack; the lane's passes
+     - runs/signoff.csv, runs/partition_rebuild.rst
+   * - ``aec_top-ir-own``
+     - 15.40 mV on VDD against 14.0 mV with the partitions loaded (VSS 13.90 mV)
+     - runs/top_rebuild.rst
+   * - ``aec_lane-ir``
+     - 24.1 mV on the lane's VDD at its SS supply in the flow's final report, against 7.0 mV; sign-off's ir
+       check passes with ideal supplies at the M5 pins
+     - signoff/pending alone; no run record gives it
+   * - ``flat-timing``
+     - flat setup -7.9 ps at SS at ``u_shared/g_cmac[1].u_cmac.in_a[23]`` (TNS -29.7 ps), inside the shared
+       partition; flat hold -4.0 ps at FF in the shift mode at ``u_ingress.beat_valid``
+     - runs/top_rebuild.rst
+   * - ``tap-spread``
+     - 24.3 ps at SS against 20 ps, lane 2's tap latest
+     - runs/top_rebuild.rst
+   * - ``model-erle-rise``
+     - the model's ERLE gains 4.2 dB from frames 0 to 9 to frames 30 to 39, against 5 dB
+     - runs/model_erle_rise.rst
+
+For the SoC the hold miss at ``s_axis_tvalid`` is the one that reaches a port (see Port timing). The routing,
+LVS and DRC items lie inside the block at the shared partition's east edge. The top's own IR miss is read
+with the feed points given under Power. The missing top LEF and Liberty views are open as well, though they
+are not an entry of the pending list.
