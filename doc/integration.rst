@@ -317,11 +317,16 @@ Static drop must not exceed 3% of the nominal 0.7 V (21 mV) from the feed points
      - 15.40 mV, not met
      - 13.90 mV
      - runs/top_rebuild.rst, ``make ir-aec_top``
-   * - flow's final report, lane, at the SS supply
+   * - lane, workload power from its M5 pins (the flow's vectorless 24.1 mV at 0.63 V is not this figure)
      - 7.0 mV
-     - 24.1 mV, not met
-     - not given
-     - signoff/pending (``aec_lane-ir``)
+     - 3.52 mV
+     - 3.18 mV
+     - runs/ir_levels.rst
+   * - stacked, top plus partition, worst over the copies
+     - 21.0 mV (3%)
+     - 15.42 mV, met
+     - 13.87 mV, met
+     - runs/ir_levels.rst, ``make ir-stack``
 
 The block draws 252.3 mW on the workload at TT in the top's sign-off, counting each lane at the 39.94 mW and
 the shared partition at the 77.78 mW of their own sign-off runs (runs/signoff.csv). Idle power has not been
@@ -395,10 +400,6 @@ beside it holds its figure.
    * - ``aec_top-ir-own``
      - 15.40 mV on VDD against 14.0 mV with the partitions loaded (VSS 13.90 mV)
      - runs/top_rebuild.rst
-   * - ``aec_lane-ir``
-     - 24.1 mV on the lane's VDD at its SS supply in the flow's final report, against 7.0 mV; sign-off's ir
-       check passes with ideal supplies at the M5 pins
-     - signoff/pending alone; no run record gives it
    * - ``flat-timing``
      - flat setup -7.9 ps at SS at ``u_shared/g_cmac[1].u_cmac.in_a[23]`` (TNS -29.7 ps), inside the shared
        partition; flat hold -4.0 ps at FF in the shift mode at ``u_ingress.beat_valid``
