@@ -59,7 +59,7 @@ $(TOP_BUILD)/stamps/synth: FORCE
 
 $(TOP_BUILD)/stamps/floorplan: $(TOP_BUILD)/stamps/synth $(TOP_BUILD)/views/aec_lane.lef FORCE
 	$(call write_stamp,$@,$< $(TOP_VIEW_FILES) $(TOP_BUILD)/stamps/clock_latency constraints/aec_top.sdc \
-	  scripts/top/floorplan.tcl scripts/top/pins.tcl scripts/top/pdn.tcl scripts/top/floorplan_post.tcl \
+	  scripts/top/floorplan.tcl scripts/top/pins.tcl scripts/top/pdn.tcl scripts/top/pdn_post.tcl scripts/top/floorplan_post.tcl \
 	  scripts/scan_swap.tcl)
 
 $(TOP_BUILD)/stamps/global_place: $(TOP_BUILD)/stamps/floorplan FORCE
@@ -127,7 +127,7 @@ $(TOP_BUILD)/results/5_3_fillcell.odb: $(TOP_BUILD)/results/5_1_grt.odb
 # setup and hold margins in ps, and the stray sink threshold is a clock pin's slew at SS. Each step's
 # stamp holds its own repair and the arguments, so a step added at the end reruns only itself.
 TOP_ECO_STEPS = design timing
-TOP_ECO_ARGS = ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=12 ECO_CLOCK_SINK_SLEW_PS=60 \
+TOP_ECO_ARGS = ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=12 ECO_CLOCK_SINK_SLEW_PS=60 ECO_TAP_SPREAD_PS=16 \
 	ECO_DRT_ITERATIONS=20
 TOP_ECO_SCRIPTS = scripts/top/eco.tcl scripts/extract.tcl scripts/top/clock_common.tcl \
 	scripts/top/global_route_pre.tcl scripts/partition_reports.tcl

@@ -65,6 +65,7 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_HOME)/scripts/top/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(PROJECT_HOME)/scripts/top/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_HOME)/scripts/top/pdn_post.tcl
 
 # SCAN
 # The top's flops become scan flops on the database after the floorplan, as in the partitions, and

@@ -1,5 +1,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_INPUT).odb 5_1_grt.sdc
+# The constraints are read once the extraction is in (read_extraction), so the session starts with
+# none.
+set deferred [open $::env(RESULTS_DIR)/eco_deferred.sdc w]
+puts $deferred "# constraints follow the extraction"
+close $deferred
+load_design $::env(ECO_INPUT).odb eco_deferred.sdc
 set script_dir [file dirname [info script]]
 source [file join $script_dir clock_common.tcl]
 source [file join $script_dir .. partition_reports.tcl]
@@ -10,7 +15,6 @@ foreach inst [$block getInsts] {
     set ::clock_sram_pin [list [$inst getName] clk]
   }
 }
-set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
 source [file join $script_dir global_route_pre.tcl]
@@ -31,6 +35,18 @@ proc read_extraction {stem} {
     > $::env(LOG_DIR)/${stem}_extract.log 2>@1
   read_spef -corner slow $::env(ECO_EXTRACT_SPEF)
   read_spef -corner fast $::env(ECO_EXTRACT_SPEF)
+
+  # The SDC is read on the first extraction, so that its reference registers (at_mean_arrival) are
+  # chosen on the extracted clock as sign-off chooses them. The stage's written copy keeps those
+  # chosen at an earlier stage: the hold repair read s_axis_tvalid to u_ingress.beat_valid at +5.2 ps
+  # at FF, sign-off -3.8 ps, and a session that read the SDC after the SPEF -3.3 ps. It is read
+  # once, since OpenSTA can't replace an input delay that has a reference pin.
+  if {![info exists ::constraints_read]} {
+    set ::clock_tree_built 1
+    source $::env(TOP_SDC)
+    set_propagated_clock [all_clocks]
+    set ::constraints_read 1
+  }
 }
 
 # FIGURES
@@ -228,6 +244,61 @@ if {$::env(ECO_REPAIR) eq "design"} {
   puts [format "clock: %d SRAM delay buffers, SRAM clock %.1f ps ahead of the strip's registers" $added \
     [expr {$strip_mean - [late_arrival $sram_label]}]]
 
+  # TAP TRIM
+  # The H-tree's arms were matched on placement parasitics, and routed, the taps spread over 24.3 ps
+  # at SS (lane 2 220.6 ps, lane 1 196.2 ps) against the 20 ps that the plan allows. Each tap more
+  # than ECO_TAP_SPREAD_PS ahead of the latest gets delay buffers at its partition's clock pin, on the
+  # short tap net, so the arms and trunks keep their wires and their extraction. The first buffer is
+  # then sized to the arrival nearest ECO_TAP_SPREAD_PS / 2 behind the latest.
+  set tap_pins {u_lane0/clk u_lane1/clk u_lane2/clk u_lane3/clk u_shared/clk}
+  report_taps $tap_pins "routed, before the trim"
+  set latest [tcl::mathfunc::max {*}[lmap tap $tap_pins {late_arrival $tap}]]
+  set floor [expr {$latest - $::env(ECO_TAP_SPREAD_PS)}]
+  set aim [expr {$latest - $::env(ECO_TAP_SPREAD_PS) / 2.0}]
+  foreach tap $tap_pins {
+    if {[late_arrival $tap] >= $floor} continue
+    set partition [lindex [split $tap /] 0]
+    set pin [[$block findInst $partition] findITerm clk]
+    set tap_net [$pin getNet]
+    set driver [[$tap_net getFirstOutput] getInst]
+    lassign [pin_centre [$driver findITerm Y]] driver_x driver_y
+    set added {}
+    while {[late_arrival $tap] < $floor && [llength $added] < 6} {
+      set index [llength $added]
+      set delay [place_buffer clk_tap_delay_${partition}_$index $::match_buffer $driver_x $driver_y]
+      $delay setPlacementStatus PLACED
+      set net [new_net clk_tap_delay_net_${partition}_$index]
+      # The H-tree's nets are dont_touch against repair, and the trim's own join them.
+      $tap_net setDoNotTouch 0
+      $pin disconnect
+      [$delay findITerm A] connect $tap_net
+      [$delay findITerm Y] connect $net
+      $pin connect $net
+      $tap_net setDoNotTouch 1
+      set tap_net $net
+      lappend added $delay
+    }
+    $tap_net setDoNotTouch 1
+    if {[llength $added]} {
+      set first [lindex $added 0]
+      set trimmed {}
+      foreach master_name $::trim_buffers {
+        $first swapMaster [[ord::get_db] findMaster $master_name]
+        set arrival [late_arrival $tap]
+        if {$trimmed eq "" || abs($arrival - $aim) < abs([lindex $trimmed 1] - $aim)} {
+          set trimmed [list $master_name $arrival]
+        }
+      }
+      $first swapMaster [[ord::get_db] findMaster [lindex $trimmed 0]]
+    }
+    foreach delay $added {
+      $delay setDoNotTouch 1
+    }
+    puts [format "clock: %s gets %d delay buffers, %.1f ps at SS against the latest tap's %.1f" $tap \
+      [llength $added] [late_arrival $tap] $latest]
+  }
+  report_taps $tap_pins "routed, after the trim"
+
   # STRAY CLOCK SINKS
   # The tree builder left some registers on an upper tree net, tens of microns from its driver, where
   # the clock slew is over the limit at TT. Each is moved to the nearest leaf buffer on that net, which
@@ -259,8 +330,11 @@ if {$::env(ECO_REPAIR) eq "design"} {
   }
 
   # SLEW AND CAPACITANCE
-  # Nets that repair adds have no parasitics until the next extraction (EST-0027), so their
-  # buffers are sized against pin loads alone. The timing step that follows reads them extracted.
+  # Repair reads placement parasitics, so that the buffers that it adds are sized for the wires that
+  # they drive. On the extraction alone the new nets had no parasitics (EST-0027): their buffers were
+  # sized against pin loads, and after the step the worst path ran through a BUFx2 driving 56.3 fF
+  # (-194.9 ps). The timing step that follows reads them extracted.
+  log_cmd estimate_parasitics -placement
   log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) \
     -verbose
 } elseif {$::env(ECO_REPAIR) eq "timing"} {

@@ -56,3 +56,16 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells [masters_of faker
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# STRIP CORNER KEEP-OUT
+# The core grid's M5 strap pair nearest the shared partition's south-east corner, inside the strip,
+# stood where the strip's register region ends and its logic spills east: every row's M2-to-M5 via
+# stack there blocks M4 across the strap, and the router left 3 M4 shorts to the straps and 6 other
+# markers at x 321 to 327 um, y 23 to 43 um, at 74% cell density. An M5 obstruction over the strip's
+# last 6 um keeps pdngen's straps out of it, and the POST_PDN hook takes the obstruction away again.
+set shared_box [[[ord::get_db_block] findInst u_shared] getBBox]
+set core_box [[ord::get_db_block] getCoreArea]
+set keepout_dbu [expr {round(6.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+set ::strip_corner_keepout [odb::dbObstruction_create [ord::get_db_block] \
+  [[ord::get_db_tech] findLayer M5] [expr {[$shared_box xMax] - $keepout_dbu}] [$core_box yMin] \
+  [$shared_box xMax] [$shared_box yMin]]
