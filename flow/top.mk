@@ -65,14 +65,14 @@ $(TOP_BUILD)/stamps/floorplan: $(TOP_BUILD)/stamps/synth $(TOP_BUILD)/views/aec_
 $(TOP_BUILD)/stamps/global_place: $(TOP_BUILD)/stamps/floorplan FORCE
 	$(call write_stamp,$@,$< scripts/top/pins.tcl scripts/top/global_place_post.tcl \
 	  scripts/top/release_guides.tcl scripts/top/read_path.tcl scripts/top/scan_stitch.tcl \
-	  scripts/top/place_repair.tcl)
+	  scripts/top/place_repair.tcl scripts/top/wire_rc.tcl)
 
 $(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/stamps/global_place FORCE
 	$(call write_stamp,$@,$< scripts/top/htree.tcl scripts/top/clock_common.tcl scripts/top/cts_post.tcl)
 
 $(TOP_BUILD)/stamps/route: $(TOP_BUILD)/stamps/cts FORCE
 	$(call write_stamp,$@,$< scripts/top/global_route_pre.tcl scripts/top/global_route_post.tcl \
-	  scripts/top/upper_layer_rc.tcl)
+	  scripts/top/global_route_rc.tcl scripts/top/upper_layer_rc.tcl)
 
 # STAGES
 $(TOP_BUILD)/results/1_synth.odb: $(TOP_BUILD)/stamps/synth $(TOP_BUILD)/views/aec_lane.lef

@@ -98,6 +98,11 @@ $(error no CLOCK_LATENCY_PS in designs/partition_backend.mk)
 endif
 export SRAM_CLOCK_LEAD_PS = 30
 
+# WIRE PARASITICS
+# Every stage that estimates wires from the placement reads the top's own signal figures. The layer
+# figures stay the platform's, so the clock tree's M5 estimate and the drop analysis are unchanged.
+export LAYER_PARASITICS_FILE = $(PROJECT_HOME)/scripts/top/wire_rc.tcl
+
 # ROUTING
 # Top signals may cross the partitions on M6 and M7. M8 and M9 carry only the supply mesh.
 export MIN_ROUTING_LAYER = M2

@@ -2,6 +2,10 @@ source [file join [file dirname [info script]] clock_common.tcl]
 
 set block [ord::get_db_block]
 
+# The top's layer figures are set after the global route, so that its resistance-aware layer choice
+# is made on the platform's figures as before. The tap match and the report below read them.
+source [file join [file dirname [info script]] global_route_rc.tcl]
+
 # A swap drops the parasitics of the cell's nets, so each trial estimates them again.
 proc update_timing {} {
   estimate_parasitics -global_routing
@@ -63,3 +67,7 @@ puts [format "clock: shared chain sized %s, shared tap %+.1f ps from the lane ta
   [join [lmap buffer $chain {[$buffer getMaster] getName}] {, }] \
   [expr {[late_arrival u_shared/clk] - [lane_tap_mean]}]]
 report_taps $tap_pins "on the global routes, after the match"
+
+puts "setup on the global routes, the top's layer figures"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1

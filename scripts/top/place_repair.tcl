@@ -1,3 +1,6 @@
+# The stock detailed placement reads the platform's wire figures again after loading the design.
+source $::env(LAYER_PARASITICS_FILE)
+
 # SETUP REPAIR
 # Repair runs on the legal placement and is legalised again, twice. Buffers that repair puts on a
 # straight line across a partition are pushed out to a channel by legalisation, up to 70 um away,

@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(TIMING_STAGE).odb $::env(TIMING_STAGE).sdc
 set_propagated_clock [all_clocks]
 if {$::env(TIMING_STAGE) eq "5_1_grt"} {
+  source [file join [file dirname [info script]] global_route_rc.tcl]
   estimate_parasitics -global_routing
 } else {
   # As in the clock tree step, clock wires are estimated as M5, not at the platform's 51 ohm/um.
