@@ -334,8 +334,7 @@ if {$::env(ECO_REPAIR) eq "design"} {
   # they drive. On the extraction alone the new nets had no parasitics (EST-0027): their buffers were
   # sized against pin loads, and after the step the worst path ran through a BUFx2 driving 56.3 fF
   # (-194.9 ps). The timing step that follows reads them extracted.
-  # The signal wires take the routed top's own figures, vias and coupling included (runs/top_wire_rc.rst).
-  set_wire_rc -signal -resistance 0.036 -capacitance 0.200
+  # The estimate takes the top's own signal figures (LAYER_PARASITICS_FILE, runs/top_wire_rc.rst).
   log_cmd estimate_parasitics -placement
   log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) \
     -verbose
