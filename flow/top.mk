@@ -59,8 +59,8 @@ $(TOP_BUILD)/stamps/synth: FORCE
 
 $(TOP_BUILD)/stamps/floorplan: $(TOP_BUILD)/stamps/synth $(TOP_BUILD)/views/aec_lane.lef FORCE
 	$(call write_stamp,$@,$< $(TOP_VIEW_FILES) $(TOP_BUILD)/stamps/clock_latency constraints/aec_top.sdc \
-	  scripts/top/floorplan.tcl scripts/top/pins.tcl scripts/top/pdn.tcl scripts/top/pdn_post.tcl scripts/top/floorplan_post.tcl \
-	  scripts/scan_swap.tcl)
+	  scripts/top/floorplan.tcl scripts/top/pins.tcl scripts/top/pdn.tcl scripts/top/pdn_post.tcl \
+	  scripts/top/floorplan_post.tcl scripts/scan_swap.tcl)
 
 $(TOP_BUILD)/stamps/global_place: $(TOP_BUILD)/stamps/floorplan FORCE
 	$(call write_stamp,$@,$< scripts/top/pins.tcl scripts/top/global_place_post.tcl \
@@ -130,7 +130,7 @@ TOP_ECO_STEPS = design timing
 TOP_ECO_ARGS = ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=12 ECO_CLOCK_SINK_SLEW_PS=60 ECO_TAP_SPREAD_PS=16 \
 	ECO_DRT_ITERATIONS=20
 TOP_ECO_SCRIPTS = scripts/top/eco.tcl scripts/extract.tcl scripts/top/clock_common.tcl \
-	scripts/top/global_route_pre.tcl scripts/partition_reports.tcl
+	scripts/top/global_route_pre.tcl scripts/partition_reports.tcl scripts/top/wire_rc.tcl
 top_eco_input = $(if $(filter 1,$(1)),5_3_fillcell,5_4_eco_$(shell expr $(1) - 1))
 TOP_ECO_LAST = 5_4_eco_$(words $(TOP_ECO_STEPS))
 
