@@ -329,15 +329,18 @@ if {$::env(ECO_REPAIR) eq "design"} {
       [[lindex $nearest 1] getName] [lindex $nearest 0]]
   }
 
-  # SLEW AND CAPACITANCE
-  # Repair reads placement parasitics, so that the buffers that it adds are sized for the wires that
-  # they drive. On the extraction alone the new nets had no parasitics (EST-0027): their buffers were
-  # sized against pin loads, and after the step the worst path ran through a BUFx2 driving 56.3 fF
-  # (-194.9 ps). The timing step that follows reads them extracted.
-  # The estimate takes the top's own signal figures (LAYER_PARASITICS_FILE, runs/top_wire_rc.rst).
+  # SLEW, CAPACITANCE AND SETUP
+  # Repair reads placement parasitics at the top's own wire figures (LAYER_PARASITICS_FILE,
+  # runs/top_wire_rc.rst), so that the buffers it adds are sized for the wires they drive. On the
+  # extraction alone the new nets had none (EST-0027). Slew repair alone made setup worse: on the
+  # trial it cut a lane's error net with two BUFx16f and left about 300 um (68.6 fF) between them,
+  # 368 ps in one stage, and setup went from -47.2 ps as routed to -222.3 ps. Long nets are therefore
+  # cut every ECO_MAX_WIRE_UM, and setup is repaired with buffering on the same estimate. The timing
+  # step that follows reads them extracted.
   log_cmd estimate_parasitics -placement
-  log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) \
-    -verbose
+  log_cmd repair_design -max_wire_length $::env(ECO_MAX_WIRE_UM) -slew_margin $::env(ECO_SLEW_MARGIN) \
+    -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+  log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 } elseif {$::env(ECO_REPAIR) eq "timing"} {
   # SETUP AND HOLD
   # Setup is repaired by sizing alone, which keeps every net and so its extracted parasitics. A new
