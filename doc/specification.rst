@@ -917,6 +917,10 @@ Verification
   specification and compares every residual and register read with the model.
 * RTL assertions. Immediate assertions in the RTL check the base-update loop (at most 29 cycles) and the bin
   period (32 cycles, 16 with ``LANE_CMACS`` = 2) on every bin, in every run.
+* Clock gate run. A checker bound into every clock gate, partition and CMAC watches every bench run. A beat
+  reaches a block only through an open gate, a partition's gate stays open through its frame and closes
+  between frames, and a CMAC's gate is open exactly while its pipeline holds an operation. The bench itself
+  may not reach inside the design, so the checker is built in by a run of its own in CI.
 * Four-state run. A short Icarus simulation resets the block, including from idle with the clock gates closed,
   and fails if any control output is unknown after reset. The SRAM models start unknown, so a missed clear
   shows.

@@ -1,15 +1,16 @@
 # CONTINUOUS INTEGRATION
-# Every landing runs the model's own checks, the four-state reset run, sign-off's function checks at
-# the top (bench, coverage, mutants and planted faults), the flow of the shared partition through
-# global placement with its gate and that gate's bad inputs, the floorplan check on that placed
-# database, and sign-off's early constraint check at every level.
+# Every landing runs the model's own checks, the four-state reset run, the clock gate check on every
+# bench run, sign-off's function checks at the top (bench, coverage, mutants and planted faults), the
+# flow of the shared partition through global placement with its gate and that gate's bad inputs,
+# the floorplan check on that placed database, and sign-off's early constraint check at every level.
 # Levels run side by side, four threads each, and the flow gate's bad inputs run beside the shared
 # partition's own placement once synthesis is done. The top is synthesised here but not placed, since
 # its early check reads the netlist and its placement would add about ten minutes.
 CI_CORES ?= 4
 
-.PHONY: ci ci-model ci-function ci-flow-shared ci-synth-lane ci-synth-top ci-early ci-floorplan ci-fourstate
-ci: ci-model ci-fourstate ci-function ci-flow-shared ci-early ci-floorplan
+.PHONY: ci ci-model ci-function ci-flow-shared ci-synth-lane ci-synth-top ci-early ci-floorplan ci-fourstate \
+	ci-clock-gates
+ci: ci-model ci-fourstate ci-clock-gates ci-function ci-flow-shared ci-early ci-floorplan
 	@echo "CI PASS"
 
 ci-model:
@@ -21,6 +22,12 @@ ci-function:
 
 ci-fourstate:
 	bash tests/fourstate/run.sh
+
+# Sign-off's bench may not reach inside the design, so the checker that watches the clock gates is
+# bound in by a build of its own (tests/clock_gates/run.sh), which runs every bench run and the bad
+# inputs under tests/cases/clock_gate_*.
+ci-clock-gates:
+	bash tests/clock_gates/run.sh
 
 ci-flow-shared:
 	$(MAKE) NUM_CORES=$(CI_CORES) synth-aec_shared
