@@ -1,9 +1,9 @@
 # HAND-OFF REPORTS
 # Tables that go with the hand-off views: the top's pins by edge and layer, the partitions' port
 # budgets beside flat timing, the clock insertion and taps at SS and FF, and the scan chains with
-# their shift protocol and a STIL file. Every input can be given on the command line
-# (HANDOFF_PINS_DB, HANDOFF_PINS_INTENT, HANDOFF_<level>_NETLIST, _SPEF, _SDC), and the libraries
-# are those of the own checks (CHECK_ss_LIBERTY, CHECK_ff_LIBERTY).
+# their shift protocol and a STIL file, and the power of each level. Every input can be given on the
+# command line (HANDOFF_PINS_DB, HANDOFF_PINS_INTENT, HANDOFF_<level>_NETLIST, _SPEF, _SDC, _TYP), and
+# the libraries are those of the own checks (CHECK_ss_LIBERTY, CHECK_ff_LIBERTY) and the kit's TT.
 HANDOFF_LEVELS = aec_lane aec_shared aec_top
 HANDOFF_REPORTS ?= $(BUILD)/handoff/reports
 HANDOFF_THREADS ?= 2
@@ -26,9 +26,9 @@ handoff_inputs = $(foreach level,$(HANDOFF_LEVELS),--input '$(level) netlist $(H
 	--input '$(level) parasitics $(HANDOFF_$(level)_SPEF)')
 
 # The sessions' logs go to HANDOFF_REPORTS/logs, through the own checks' runner.
-.PHONY: handoff-reports report-pins report-budgets report-clock report-scan
-handoff-reports: report-pins report-budgets report-clock report-scan
-report-pins report-budgets report-clock: CHECK_OUT = $(HANDOFF_REPORTS)
+.PHONY: handoff-reports report-pins report-budgets report-clock report-scan report-power
+handoff-reports: report-pins report-budgets report-clock report-scan report-power
+report-pins report-budgets report-clock report-power: CHECK_OUT = $(HANDOFF_REPORTS)
 
 # The pin table fails on a missing database, an unplaced pin or a pin off the edge that the pin
 # script gives it.
@@ -59,6 +59,48 @@ report-scan:
 	  $(foreach level,aec_top aec_lane aec_shared,--netlist $(HANDOFF_$(level)_NETLIST)) \
 	  --constraints $(HANDOFF_aec_top_SDC) --out $(HANDOFF_REPORTS)/scan.rst \
 	  --stil $(HANDOFF_REPORTS)/scan_chains.stil
+
+# POWER
+# Leakage and idle power of each level at TT, and the average over a frame with the workload power
+# that sign-off measured (POWER_SIGNOFF). The top's session reads the partitions' typical views,
+# which carry no power, so it counts the top's own cells and SRAM.
+POWER_LIBERTY = $(call platform_list,TC_NLDM_LIB_FILES) $(CHECK_SRAM_LIBS)
+POWER_GATES_aec_lane = 2
+POWER_GATES_aec_shared = 3
+POWER_GATES_aec_top = 0
+POWER_COPIES_aec_lane = 4
+POWER_COPIES_aec_shared = 1
+POWER_COPIES_aec_top = 1
+# The top's idle data activity is the one that make idle-activity measures on the RTL.
+POWER_DATA_ACTIVITY_aec_lane = 0
+POWER_DATA_ACTIVITY_aec_shared = 0
+POWER_DATA_ACTIVITY_aec_top ?= 0.0117
+POWER_SIGNOFF ?= runs/signoff.csv
+POWER_FRAME_CYCLES ?= 9000000
+HANDOFF_aec_lane_TYP ?= $(call view,aec_lane,_typ.lib)
+HANDOFF_aec_shared_TYP ?= $(call view,aec_shared,_typ.lib)
+power_session = env POWER_LEVEL=$(1) POWER_GATES=$(POWER_GATES_$(1)) POWER_DATA_ACTIVITY=$(POWER_DATA_ACTIVITY_$(1)) \
+	POWER_NETLIST=$(HANDOFF_$(1)_NETLIST) \
+	POWER_SPEF=$(HANDOFF_$(1)_SPEF) POWER_SDC=$(HANDOFF_$(1)_SDC) POWER_RECORDS=$(HANDOFF_RECORDS)/power_$(1).tsv \
+	POWER_LIBERTY='$(POWER_LIBERTY)$(if $(filter aec_top,$(1)), $(HANDOFF_aec_lane_TYP) $(HANDOFF_aec_shared_TYP))' \
+	sta -no_splash -threads $(HANDOFF_THREADS) -exit tools/handoff/power.tcl
+
+report-power:
+	@rm -f $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_RECORDS)/power_$(level).tsv)
+	@mkdir -p $(HANDOFF_RECORDS)
+	$(call run_check,power_aec_lane,$(call power_session,aec_lane))
+	$(call run_check,power_aec_shared,$(call power_session,aec_shared))
+	$(call run_check,power_aec_top,$(call power_session,aec_top))
+	@python3 tools/handoff/tables.py power --top aec_top --signoff $(POWER_SIGNOFF) \
+	  --frame-cycles $(POWER_FRAME_CYCLES) --out $(HANDOFF_REPORTS)/power.rst $(handoff_inputs) \
+	  $(foreach level,$(HANDOFF_LEVELS),--records $(HANDOFF_RECORDS)/power_$(level).tsv \
+	  --count $(level)=$(POWER_COPIES_$(level))) --input 'aec_lane typical view $(HANDOFF_aec_lane_TYP)' \
+	  --input 'aec_shared typical view $(HANDOFF_aec_shared_TYP)'
+
+# Activity of the top's own logic in idle, from a trace of the workload run after its last frame.
+.PHONY: idle-activity
+idle-activity:
+	GATE_OUT=$(BUILD)/clock_gates_idle bash tests/clock_gates/run.sh idle
 
 # BAD INPUTS
 # Each case under tests/cases/handoff_* runs the target that its file target names with other

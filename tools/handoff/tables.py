@@ -13,6 +13,7 @@ class ReportError(Exception):
 # has a fixed field count, and the last record is "end".
 BUDGET_FIELDS = {"session": 3, "partition": 7, "group": 14, "end": 2}
 CLOCK_FIELDS = {"session": 3, "sinks": 8, "reg_clk": 2, "tap": 4, "end": 3}
+POWER_FIELDS = {"session": 6, "power": 7, "end": 2}
 
 
 def read_records(path, fields):
@@ -207,6 +208,124 @@ def clock(args):
     print(f"PASS clock: {len(corners)} corners, {len(regions)} regions and {len(tap_names)} taps in {args.out}")
 
 
+# POWER
+def signoff_figures(path):
+    if not os.path.isfile(path):
+        raise ReportError(f"missing file {path}")
+    figures = {}
+    with open(path) as handle:
+        for line_number, line in enumerate(handle, 1):
+            values = line.rstrip("\n").split(",")
+            if len(values) != 3:
+                raise ReportError(f"{path} line {line_number}: unparsed line '{line.rstrip()}'")
+            if line_number > 1:
+                figures[(values[0], values[1])] = values[2]
+    return figures
+
+
+def power(args):
+    states = ("clocks", "idle")
+    levels = {}
+    for path in args.records:
+        records = read_records(path, POWER_FIELDS)
+        if records[0][0] != "session":
+            raise ReportError(f"{path} does not begin with its session")
+        _, level, corner, gates, clocks, activity = records[0]
+        if level in levels:
+            raise ReportError(f"level {level} is given twice")
+        rows = {}
+        for record in records[1:-1]:
+            if record[0] != "power":
+                raise ReportError(f"{path}: a {record[0]} record among the power rows")
+            rows[(record[1], record[2])] = [number(value, path) * 1e3 for value in record[3:]]
+        for state in states:
+            for group in ("Clock", "Macro", "Total"):
+                if (state, group) not in rows:
+                    raise ReportError(f"{path} has no {state} {group} row")
+        if int(records[-1][1]) != len(records) - 2:
+            raise ReportError(f"{path} ends after {records[-1][1]} rows but holds {len(records) - 2}")
+        levels[level] = {"corner": corner, "gates": int(gates), "activity": number(activity, path), "rows": rows}
+    copies = {}
+    for item in args.count:
+        level, _, count = item.partition("=")
+        copies[level] = int(count)
+    if set(levels) != set(copies):
+        raise ReportError(f"records of {', '.join(sorted(levels))}, counts of {', '.join(sorted(copies))}")
+    top = args.top
+    if top not in levels:
+        raise ReportError(f"no records of the top {top}")
+    order = sorted(levels, key=lambda name: (name == top, name))
+
+    figures = signoff_figures(args.signoff)
+    active = {}
+    for level in levels:
+        if (level, "power_mw") not in figures:
+            raise ReportError(f"{args.signoff} gives no power_mw of {level}")
+        active[level] = number(figures[(level, "power_mw")], args.signoff)
+    if (top, "bench_frame_cycles") not in figures:
+        raise ReportError(f"{args.signoff} gives no bench_frame_cycles of {top}")
+    busy = number(figures[(top, "bench_frame_cycles")], args.signoff)
+    frame = args.frame_cycles
+    if not 0 < busy < frame:
+        raise ReportError(f"{busy:g} busy cycles in a frame of {frame:g}")
+
+    # Leakage is the leakage column of the clocks state.
+    def total(level, state):
+        if state == "leakage":
+            return levels[level]["rows"][("clocks", "Total")][2]
+        return levels[level]["rows"][(state, "Total")][3]
+
+    def macro(level, state):
+        if state == "leakage":
+            return levels[level]["rows"][("clocks", "Macro")][2]
+        return levels[level]["rows"][(state, "Macro")][3]
+
+    block = {state: sum(copies[level] * total(level, state) for level in levels) for state in ("leakage",) + states}
+    sram = {state: sum(copies[level] * macro(level, state) for level in levels) for state in ("leakage",) + states}
+
+    def average(active_mw, idle_mw):
+        return (active_mw * busy + idle_mw * (frame - busy)) / frame
+
+    text = [title("Power", "=")]
+    text.append(f"Leakage and idle power of each level at {levels[top]['corner'].upper()} from its final netlist "
+                "and parasitics, beside the workload power that sign-off measured, and the average over a frame of "
+                f"{frame:,.0f} cycles of which {busy:,.0f} are busy.")
+    text.append("")
+    text.append("Clocks has the free-running clocks at their periods, every clock gate closed and the data nets at "
+                "rest. Leakage is the leakage column of that report. Idle adds the data activity that a level's own "
+                "logic keeps up between frames, given in transitions a cycle on every net that is no clock. SRAM "
+                "figures are the kit's SRAM models'.")
+    text.append("")
+    rows = []
+    for level in order:
+        data = levels[level]["rows"]
+        rows.append([level, str(copies[level]), str(levels[level]["gates"]), f"{levels[level]['activity']:g}",
+                     f"{total(level, 'leakage'):.3f}", f"{macro(level, 'leakage'):.3f}",
+                     f"{total(level, 'clocks'):.3f}", f"{data[('clocks', 'Clock')][3]:.3f}",
+                     f"{total(level, 'idle'):.3f}", f"{data[('idle', 'Macro')][3]:.3f}", f"{active[level]:.3f}"])
+    rows.append(["block", "", "", "", f"{block['leakage']:.3f}", f"{sram['leakage']:.3f}", f"{block['clocks']:.3f}",
+                 "", f"{block['idle']:.3f}", f"{sram['idle']:.3f}", f"{active[top]:.3f}"])
+    text.append(title("Figures", "-"))
+    text.append("In mW. A level's figures are for one copy, and the block adds the copies. The top's sessions "
+                "count its own cells and SRAM, and its sign-off figure holds the partitions.")
+    text.append("")
+    text.append(simple_table(["level", "copies", "gates", "data activity", "leakage", "of it SRAM", "clocks",
+                              "of it clock tree", "idle", "of it SRAM", "workload (sign-off)"], rows))
+    text.append(title("Average over a frame", "-"))
+    text.append(f"average = (workload x {busy:,.0f} + idle x {frame - busy:,.0f}) / {frame:,.0f}")
+    text.append("")
+    averages = []
+    for level in order:
+        averages.append([level, f"{active[level]:.3f}", f"{total(level, 'idle'):.3f}",
+                         f"{average(active[level], total(level, 'idle')):.4f}"])
+    averages.append(["block", f"{active[top]:.3f}", f"{block['idle']:.3f}", f"{average(active[top], block['idle']):.4f}"])
+    text.append(simple_table(["level", "workload", "idle", "average"], averages))
+    text.append(title("Inputs", "-"))
+    text.append(input_lines(args.input + [f"sign-off figures {args.signoff}"]))
+    write(args.out, "\n".join(text))
+    print(f"PASS power: block leakage {block['leakage']:.3f} mW, idle {block['idle']:.3f} mW, "
+          f"frame average {average(active[top], block['idle']):.4f} mW in {args.out}")
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -219,9 +338,17 @@ def main():
     clock_parser.add_argument("--limit", type=float, required=True)
     clock_parser.add_argument("--out", required=True)
     clock_parser.add_argument("--input", action="append", default=[])
+    power_parser = commands.add_parser("power")
+    power_parser.add_argument("--records", action="append", default=[])
+    power_parser.add_argument("--count", action="append", default=[])
+    power_parser.add_argument("--top", required=True)
+    power_parser.add_argument("--signoff", required=True)
+    power_parser.add_argument("--frame-cycles", type=float, required=True)
+    power_parser.add_argument("--out", required=True)
+    power_parser.add_argument("--input", action="append", default=[])
     args = parser.parse_args()
     try:
-        {"budgets": budgets, "clock": clock}[args.command](args)
+        {"budgets": budgets, "clock": clock, "power": power}[args.command](args)
     except (ReportError, OSError) as error:
         print(f"FAIL {args.command}: {error}")
         return 1
