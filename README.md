@@ -25,6 +25,8 @@ them (the shared partition's input chains, runs/shared_input_chains.rst) has not
 |---|---|---|---|
 | frame time (`FIGURE frame_cycles`) | 4,200 cycles | 4,145 | bench, test=workload (`signoff --only bench`) |
 | base-update loop, bin period | 29, 32 cycles | asserted on every bin, no firing | every bench run |
+| clock gates | open for every beat, closed between frames | 11 gates in 11 of 11 runs; fails on 2 planted gate faults | CI, `make ci-clock-gates` (runs/power.rst) |
+| power at TT, block, averaged over an 8 ms frame | none in the specification | 19.0 mW (idle 18.9 mW, leakage 4.7 mW, workload 252.3 mW for 4,145 cycles) | `make report-power` (runs/power.rst) |
 | testbench runs | all pass, 12 at most, 40 s | 11 of 11, 11.7 s of simulation | `signoff --only bench` |
 | coverage, lines and branches | 90% | 99.6% lines, 98.5% branches | CI, `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (survivors in runs/mutants.rst) | CI, `signoff --only mutants` |
@@ -112,7 +114,8 @@ The test command, which CI runs through `.ci/run`:
 
     make -j4 ci
 
-It checks the model and its vectors, runs the four-state reset simulation, runs
+It checks the model and its vectors, runs the four-state reset simulation, runs every bench run with the clock
+gate check bound in (seen to fail on its two bad inputs under tests/cases/clock_gate_*), runs
 `signoff run signoff/aec_top.toml --only lock,design,bench,coverage,mutants,faults`, takes the shared partition
 through global placement with the flow gate (seen to fail on its four bad inputs under tests/cases/flow_gate/) and
 the floorplan check, and runs `signoff run --early` on every level. A clean run took 20 to 24 minutes on 15 cores.
@@ -130,7 +133,8 @@ Other targets:
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level under build/handoff |
 | `make checks`, `make test-checks` | own checks on the final databases, and their bad inputs |
 | `make scan-shift-NAME`, `make test-scan-shift` | scan shift simulation, and its bad inputs |
-| `make handoff-reports`, `make test-handoff-reports` | the top's pins by edge and layer (`make report-pins`), port budgets beside flat timing, clock insertion and taps at SS and FF, and the scan chains with their shift protocol and a STIL file, under build/handoff/reports; and their bad inputs |
+| `make handoff-reports`, `make test-handoff-reports` | the top's pins by edge and layer (`make report-pins`), port budgets beside flat timing, clock insertion and taps at SS and FF, the scan chains with their shift protocol and a STIL file, and each level's leakage and idle power at TT with the frame average (`make report-power`), under build/handoff/reports; and their bad inputs |
+| `make ci-clock-gates`, `make idle-activity` | every bench run with the clock gate check bound in, and the activity of the top's own logic between frames (tests/clock_gates/run.sh) |
 | `make test-floorplan-check` | the floorplan check's bad inputs on the placed top and shared partition |
 | `make ir-stack`, `make test-ir-stack` | each rail's drop across the levels (the last top IR run at the partitions' pins plus each partition's own drop) against 3% of 0.7 V, and its bad inputs |
 | `python3 model/converge.py` | the model's convergence and stability run |
