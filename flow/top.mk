@@ -122,7 +122,7 @@ $(TOP_BUILD)/results/5_3_fillcell.odb: $(TOP_BUILD)/results/5_1_grt.odb
 # ROUTED ECO
 # Steps of repair on the routed top's own extraction (scripts/top/eco.tcl), each in its own session
 # and each routing only the nets that it changed. A design step trims the H-tree's taps, mends the
-# SRAM's clock branch and stray clock sinks, and repairs slew, capacitance and setup on placement
+# SRAM's clock branch and stray clock sinks, and repairs slew and capacitance on placement
 # parasitics; a timing step repairs setup by sizing and then hold, on the step before's extraction.
 # Slew and capacitance margins are in percent of the limit, setup and hold margins in ps, and the
 # stray sink threshold is a clock pin's slew at SS. The design step cuts nets longer than

@@ -1,17 +1,17 @@
 name,figure,value
 aec_lane,bench_frame_cycles,4145
-aec_lane,cell_area_um2,5291.99
+aec_lane,cell_area_um2,5291.55
 aec_lane,core_area_um2,21049.8
 aec_lane,die_area_um2,21681.6
 aec_lane,excepted_endpoints,0
 aec_lane,exceptions,4
-aec_lane,hold_slack_ns,0.007284
+aec_lane,hold_slack_ns,0.008558
 aec_lane,period_ns,0.889
-aec_lane,power_mw,39.9427
-aec_lane,setup_slack_ns,0.001665
+aec_lane,power_mw,39.9459
+aec_lane,setup_slack_ns,0.002328
 aec_lane,synth_cells,37667
 aec_lane,timed_endpoints,17520
-aec_lane,wire_length_um,282050
+aec_lane,wire_length_um,282022
 aec_shared,bench_frame_cycles,4145
 aec_shared,cell_area_um2,7927.88
 aec_shared,core_area_um2,46719.1

@@ -335,12 +335,12 @@ if {$::env(ECO_REPAIR) eq "design"} {
   # extraction alone the new nets had none (EST-0027). Slew repair alone made setup worse: on the
   # trial it cut a lane's error net with two BUFx16f and left about 300 um (68.6 fF) between them,
   # 368 ps in one stage, and setup went from -47.2 ps as routed to -222.3 ps. Long nets are therefore
-  # cut every ECO_MAX_WIRE_UM, and setup is repaired with buffering on the same estimate. The timing
-  # step that follows reads them extracted.
+  # cut every ECO_MAX_WIRE_UM. Setup repair with buffering stopped here on GRT-0703 (no routing segment
+  # at a pin) under the incremental global route, so the timing step that follows sizes for setup on
+  # the extraction.
   log_cmd estimate_parasitics -placement
   log_cmd repair_design -max_wire_length $::env(ECO_MAX_WIRE_UM) -slew_margin $::env(ECO_SLEW_MARGIN) \
     -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
-  log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 } elseif {$::env(ECO_REPAIR) eq "timing"} {
   # SETUP AND HOLD
   # Setup is repaired by sizing alone, which keeps every net and so its extracted parasitics. A new
