@@ -10,7 +10,9 @@
 # select register's three-level buffer tree (fanouts of 38, 54 and 70, 185.8 ps in one buffer), which
 # sizing alone does not rebuild; its second step may buffer, on the first step's extraction.
 ECO_STEPS_aec_lane = all
-ECO_STEPS_aec_shared = design setup
+# On the rebuilt tree its second step left setup at -4.9 ps on 3 endpoints, hold at -1.9 ps at FF and 2
+# pins 0.1 ps over the slew limit, and a third step repairs all three on the second's extraction.
+ECO_STEPS_aec_shared = design setup all
 export ECO_SLEW_MARGIN = 10
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 10
