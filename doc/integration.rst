@@ -357,7 +357,8 @@ The top's own LEF and Liberty views are not written yet, so until they are the S
 from the GDS or the pin table above and times it flat. The partitions' LEF and Liberty views (slow, typical
 and fast) are handed off with their levels. ``make handoff-reports`` writes the tables that go with the views:
 the pin table, the partitions' port budgets beside flat timing, the clock insertion and taps at SS and FF,
-and the scan chains with their STIL file. The H-tree script with its tap-arrival report and the partition
+the scan chains with their STIL file, and the worst flat setup and hold paths of both modes with the hold
+paths between levels on their own. The H-tree script with its tap-arrival report and the partition
 abstracts go with them.
 
 Open items

@@ -1,9 +1,10 @@
 # HAND-OFF REPORTS
 # Tables that go with the hand-off views: the top's pins by edge and layer, the partitions' port
-# budgets beside flat timing, the clock insertion and taps at SS and FF, and the scan chains with
-# their shift protocol and a STIL file, and the power of each level. Every input can be given on the
-# command line (HANDOFF_PINS_DB, HANDOFF_PINS_INTENT, HANDOFF_<level>_NETLIST, _SPEF, _SDC, _TYP), and
-# the libraries are those of the own checks (CHECK_ss_LIBERTY, CHECK_ff_LIBERTY) and the kit's TT.
+# budgets beside flat timing, the clock insertion and taps at SS and FF, the scan chains with their
+# shift protocol and a STIL file, the power of each level, and the worst flat setup and hold paths
+# of both modes. Every input can be given on the command line (HANDOFF_PINS_DB, HANDOFF_PINS_INTENT,
+# HANDOFF_<level>_NETLIST, _SPEF, _SDC, _TYP), and the libraries are those of the own checks
+# (CHECK_ss_LIBERTY, CHECK_ff_LIBERTY) and the kit's TT.
 HANDOFF_LEVELS = aec_lane aec_shared aec_top
 HANDOFF_REPORTS ?= $(BUILD)/handoff/reports
 HANDOFF_THREADS ?= 2
@@ -15,8 +16,9 @@ HANDOFF_PINS_INTENT ?= scripts/top/pins.tcl
 HANDOFF_INSERTION_LIMIT = 595
 HANDOFF_RECORDS = $(HANDOFF_REPORTS)/records
 
-# One flat session in the functional mode at corner (2), with the script's own settings (3).
-handoff_session = env FLAT_MODE=func FLAT_CORNER=$(2) FLAT_LIBERTY='$(CHECK_$(2)_LIBERTY)' \
+# One flat session at corner (2), with the script's own settings (3), in the functional mode unless
+# mode (4) is given.
+handoff_session = env FLAT_MODE=$(or $(4),func) FLAT_CORNER=$(2) FLAT_LIBERTY='$(CHECK_$(2)_LIBERTY)' \
 	FLAT_TOP_NETLIST=$(HANDOFF_aec_top_NETLIST) FLAT_LANE_NETLIST=$(HANDOFF_aec_lane_NETLIST) \
 	FLAT_SHARED_NETLIST=$(HANDOFF_aec_shared_NETLIST) FLAT_TOP_SPEF=$(HANDOFF_aec_top_SPEF) \
 	FLAT_LANE_SPEF=$(HANDOFF_aec_lane_SPEF) FLAT_SHARED_SPEF=$(HANDOFF_aec_shared_SPEF) \
@@ -26,9 +28,9 @@ handoff_inputs = $(foreach level,$(HANDOFF_LEVELS),--input '$(level) netlist $(H
 	--input '$(level) parasitics $(HANDOFF_$(level)_SPEF)')
 
 # The sessions' logs go to HANDOFF_REPORTS/logs, through the own checks' runner.
-.PHONY: handoff-reports report-pins report-budgets report-clock report-scan report-power
-handoff-reports: report-pins report-budgets report-clock report-scan report-power
-report-pins report-budgets report-clock report-power: CHECK_OUT = $(HANDOFF_REPORTS)
+.PHONY: handoff-reports report-pins report-budgets report-clock report-scan report-power report-flat
+handoff-reports: report-pins report-budgets report-clock report-scan report-power report-flat
+report-pins report-budgets report-clock report-power report-flat: CHECK_OUT = $(HANDOFF_REPORTS)
 
 # The pin table fails on a missing database, an unplaced pin or a pin off the edge that the pin
 # script gives it.
@@ -96,6 +98,24 @@ report-power:
 	  $(foreach level,$(HANDOFF_LEVELS),--records $(HANDOFF_RECORDS)/power_$(level).tsv \
 	  --count $(level)=$(POWER_COPIES_$(level))) --input 'aec_lane typical view $(HANDOFF_aec_lane_TYP)' \
 	  --input 'aec_shared typical view $(HANDOFF_aec_shared_TYP)'
+
+# FLAT TIMING
+# The ten worst setup paths at SS and hold paths at SS and FF in both modes, and the ten worst hold
+# paths between levels, one session for each mode and corner.
+flat_report_session = $(call run_check,flat_$(1)-$(2),$(call handoff_session,flat_report,$(2),\
+	FLAT_RECORDS=$(HANDOFF_RECORDS)/flat_$(1)-$(2).tsv,$(1)))
+FLAT_REPORT_SESSIONS = func-ss func-ff shift-ss shift-ff
+
+report-flat:
+	@rm -f $(foreach session,$(FLAT_REPORT_SESSIONS),$(HANDOFF_RECORDS)/flat_$(session).tsv)
+	@mkdir -p $(HANDOFF_RECORDS)
+	$(call flat_report_session,func,ss)
+	$(call flat_report_session,func,ff)
+	$(call flat_report_session,shift,ss)
+	$(call flat_report_session,shift,ff)
+	@python3 tools/handoff/tables.py flat $(foreach session,$(FLAT_REPORT_SESSIONS),\
+	  --records $(HANDOFF_RECORDS)/flat_$(session).tsv) --out $(HANDOFF_REPORTS)/flat.rst $(handoff_inputs) \
+	  --input 'constraints $(HANDOFF_aec_top_SDC)'
 
 # Activity of the top's own logic in idle, from a trace of the workload run after its last frame.
 .PHONY: idle-activity

@@ -14,6 +14,7 @@ class ReportError(Exception):
 BUDGET_FIELDS = {"session": 3, "partition": 7, "group": 14, "end": 2}
 CLOCK_FIELDS = {"session": 3, "sinks": 8, "reg_clk": 2, "tap": 4, "end": 3}
 POWER_FIELDS = {"session": 6, "power": 7, "end": 2}
+FLAT_FIELDS = {"session": 3, "summary": 5, "path": 7, "end": 2}
 
 
 def read_records(path, fields):
@@ -326,6 +327,95 @@ def power(args):
     print(f"PASS power: block leakage {block['leakage']:.3f} mW, idle {block['idle']:.3f} mW, "
           f"frame average {average(active[top], block['idle']):.4f} mW in {args.out}")
 
+
+# FLAT TIMING
+FLAT_KINDS = {"setup": "Setup", "hold": "Hold", "crossing_hold": "Hold across levels"}
+
+
+def flat(args):
+    sessions = {}
+    for path in args.records:
+        records = read_records(path, FLAT_FIELDS)
+        if records[0][0] != "session":
+            raise ReportError(f"{path} does not begin with its session")
+        _, mode, corner = records[0]
+        if (mode, corner) in sessions:
+            raise ReportError(f"the {mode} mode at {corner} is given twice")
+        summaries = {}
+        rows = {}
+        for record in records[1:-1]:
+            if record[0] == "summary":
+                _, kind, worst, below, total = record
+                if kind not in FLAT_KINDS or kind in summaries:
+                    raise ReportError(f"{path}: summary of {kind} is unknown or given twice")
+                summaries[kind] = [number(worst, path), int(number(below, path)), number(total, path)]
+                rows[kind] = []
+            elif record[0] == "path":
+                _, kind, rank, slack, endpoint, startpoint, crossing = record
+                if kind not in rows:
+                    raise ReportError(f"{path}: a {kind} path before its summary")
+                if rank != str(len(rows[kind]) + 1):
+                    raise ReportError(f"{path}: {kind} path {rank} out of order")
+                if kind == "crossing_hold" and crossing == "-":
+                    raise ReportError(f"{path}: the hold path to {endpoint} stays in one region")
+                rows[kind].append([number(slack, path), endpoint, startpoint, crossing])
+            else:
+                raise ReportError(f"{path}: a {record[0]} record inside the session")
+        wanted = ["setup", "hold", "crossing_hold"] if corner == "ss" else ["hold", "crossing_hold"]
+        for kind in wanted:
+            if not rows.get(kind):
+                raise ReportError(f"{path} lists no {kind} path")
+        count = sum(len(kind_rows) for kind_rows in rows.values())
+        if records[-1][1] != str(count):
+            raise ReportError(f"{path} ends after {records[-1][1]} paths but holds {count}")
+        sessions[(mode, corner)] = {"summaries": summaries, "rows": rows}
+    if not sessions:
+        raise ReportError("no flat records given")
+    order = sorted(sessions, key=lambda session: (session[0] != "func", session[0], session[1] != "ss"))
+
+    text = [title("Flat timing", "=")]
+    text.append("Setup and hold of the whole block, with the top's constraints, on the final netlist of every level "
+                "and the parasitics extracted with it (named at the end). Each lane copy and the shared partition "
+                "read their own level's netlist and SPEF. One OpenSTA session is run for each mode and corner. "
+                "Setup is read at SS, and hold at SS and FF.")
+    text.append("")
+    text.append("The tables give the ten worst paths, each to its own endpoint, with slack in ps. The last column "
+                "lists the regions that a path passes in order, a region being a partition copy or aec_top, and a "
+                "dash marks a path that stays in one. Hold across levels takes only the paths that start in one "
+                "region and end in another.")
+    text.append("")
+    summary = []
+    for kind, heading in FLAT_KINDS.items():
+        for mode, corner in order:
+            if kind in sessions[(mode, corner)]["summaries"]:
+                worst, below, total = sessions[(mode, corner)]["summaries"][kind]
+                summary.append([heading.lower(), mode, corner.upper(), f"{worst:.1f}", f"{below:,}", f"{total:.1f}"])
+    text.append(title("Summary", "-"))
+    text.append("Worst slack, endpoints below zero and their total negative slack, in ps.")
+    text.append("")
+    text.append(simple_table(["check", "mode", "corner", "worst", "below zero", "total"], summary))
+
+    for kind, heading in FLAT_KINDS.items():
+        text.append(title(heading, "-"))
+        for mode, corner in order:
+            kind_rows = sessions[(mode, corner)]["rows"].get(kind)
+            if not kind_rows:
+                continue
+            text.append(title(f"{mode} mode at {corner.upper()}", "~"))
+            text.append(simple_table(["slack", "endpoint", "startpoint", "regions"],
+                                     [[f"{slack:.1f}", literal(endpoint), literal(startpoint), crossing]
+                                      for slack, endpoint, startpoint, crossing in kind_rows]))
+    text.append(title("Inputs", "-"))
+    text.append(input_lines(args.input))
+    write(args.out, "\n".join(text))
+
+    def worst(kind):
+        figures = [data["summaries"][kind][0] for data in sessions.values() if kind in data["summaries"]]
+        return f"{min(figures):.1f} ps" if figures else "none"
+    print(f"PASS flat: {len(sessions)} sessions, worst setup {worst('setup')}, hold {worst('hold')}, "
+          f"hold across levels {worst('crossing_hold')} in {args.out}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -346,9 +436,13 @@ def main():
     power_parser.add_argument("--frame-cycles", type=float, required=True)
     power_parser.add_argument("--out", required=True)
     power_parser.add_argument("--input", action="append", default=[])
+    flat_parser = commands.add_parser("flat")
+    flat_parser.add_argument("--records", action="append", default=[])
+    flat_parser.add_argument("--out", required=True)
+    flat_parser.add_argument("--input", action="append", default=[])
     args = parser.parse_args()
     try:
-        {"budgets": budgets, "clock": clock, "power": power}[args.command](args)
+        {"budgets": budgets, "clock": clock, "power": power, "flat": flat}[args.command](args)
     except (ReportError, OSError) as error:
         print(f"FAIL {args.command}: {error}")
         return 1

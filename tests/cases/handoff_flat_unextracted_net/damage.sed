@@ -1,0 +1,1 @@
+s/\<clknet_0_clk\>/clknet_0_clk_renamed/g

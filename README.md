@@ -133,7 +133,7 @@ Other targets:
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level under build/handoff |
 | `make checks`, `make test-checks` | own checks on the final databases, and their bad inputs |
 | `make scan-shift-NAME`, `make test-scan-shift` | scan shift simulation, and its bad inputs |
-| `make handoff-reports`, `make test-handoff-reports` | the top's pins by edge and layer (`make report-pins`), port budgets beside flat timing, clock insertion and taps at SS and FF, the scan chains with their shift protocol and a STIL file, and each level's leakage and idle power at TT with the frame average (`make report-power`), under build/handoff/reports; and their bad inputs |
+| `make handoff-reports`, `make test-handoff-reports` | the top's pins by edge and layer (`make report-pins`), port budgets beside flat timing, clock insertion and taps at SS and FF, the scan chains with their shift protocol and a STIL file, each level's leakage and idle power at TT with the frame average (`make report-power`), and the ten worst flat setup and hold paths of both modes with hold across levels (`make report-flat`), under build/handoff/reports; and their bad inputs |
 | `make ci-clock-gates`, `make idle-activity` | every bench run with the clock gate check bound in, and the activity of the top's own logic between frames (tests/clock_gates/run.sh) |
 | `make test-floorplan-check` | the floorplan check's bad inputs on the placed top and shared partition |
 | `make ir-stack`, `make test-ir-stack` | each rail's drop across the levels (the last top IR run at the partitions' pins plus each partition's own drop) against 3% of 0.7 V, and its bad inputs |
