@@ -1,6 +1,6 @@
-=================================
+==========================================
 Top closure trial on the landed partitions
-=================================
+==========================================
 
 The top was built again from its floorplan in a build folder of its own, on the landed partition views
 (runs/partition_rebuild.rst; the partitions were being rebuilt at the same time), to judge the fixes for the
@@ -95,5 +95,22 @@ slew or cap pins SS / FF   356 / 164           282 / 159
 markers                    0                   0
 =========================  ==================  ==================
 
-The step now cuts every net longer than 120 um and repairs setup with buffering on the same estimate, and the
-trial's ECO was run again from the routed database with it.
+The step was changed twice and the trial's ECO run again from the routed database each time:
+
+- With setup repair (buffering allowed) after the slew repair on the same estimate, ``repair_timing`` stopped
+  on GRT-0703 (no routing segment at a pin position) under the incremental global route, at -43.0 ps on its
+  estimate. Setup repair was taken out of the step again.
+- With every net longer than 120 um cut (``repair_design -max_wire_length 120``), the step found 245 slew
+  violations and 723 long wires and inserted 988 buffers in 743 nets; 1,752 nets were routed again. The
+  router stayed at 3 markers from its 14th round and was still in its stubborn-tile rounds when the run was
+  killed for memory (the shared partition's third ECO step took 28 GB beside it), so this version of the step
+  has no figures.
+
+Not done
+========
+
+- The trial's timing step and its sign-off did not run, so the trial gives no final setup, hold or slew
+  figure. The last build's figures (runs/top_rebuild.rst) stand for the top.
+- The design step as committed (long nets cut every 120 um, no setup repair) has not finished a run.
+- The placement and global-route wire figures of runs/top_wire_rc.rst and the partitions rebuilt in this
+  session have not been in any top run.
