@@ -22,10 +22,12 @@ export ECO_DRT_ITERATIONS = 64
 # ECO_HOLD_MEND_MARGIN, counting ECO_HOLD_MEND_GAIN_PS of hold and ECO_HOLD_MEND_SETUP_PS of setup a
 # cell. The mend margin is twice the repair's, since the one endpoint that the repair left
 # (weight_word[0][43]/SI) read 7.4 ps worse once routed and extracted than in the repair's session.
-# BUFx2 gave 11.4 ps at FF at that pin on sign-off's extraction; 30 ps of setup a cell at SS is the
-# cell's delay there, about 1.5 times that at FF.
+# BUFx2 gave 11.4 ps at FF at that pin on sign-off's extraction. At SS two cells there cost 110 ps of
+# setup at sign-off (83 ps for the first, at the end of the pin's 100 um wire, and 27 ps for the second)
+# against the 60 ps that 30 ps a cell had allowed, and the path missed by 10.3 ps; 55 ps a cell is
+# their mean.
 export ECO_HOLD_MEND_CELL = BUFx2_ASAP7_75t_R
 export ECO_HOLD_MEND_MARGIN = 20
 export ECO_HOLD_MEND_GAIN_PS = 10
-export ECO_HOLD_MEND_SETUP_PS = 30
+export ECO_HOLD_MEND_SETUP_PS = 55
 export ECO_HOLD_MEND_BELOW = 5

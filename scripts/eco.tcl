@@ -233,7 +233,8 @@ log_cmd global_route -start_incremental
 # ECO_HOLD_MEND_SETUP_PS a cell, stays above the setup margin. The gain is what one BUFx2 at that pin
 # gave at FF on sign-off's extraction: 20.5 ps of delay less 9.1 ps of hold time, since the sharper
 # slew at SI raises the flop's hold time. Slack is not read again after an insertion: the net that
-# the cell splits loses its extracted parasitics in this session.
+# the cell splits loses its extracted parasitics in this session. insert_buffer numbers the names that
+# it is given, and a cell and a net of the same name break the Verilog netlist, so the two differ.
 proc mend_hold {} {
   set cell [lindex [get_lib_cells */$::env(ECO_HOLD_MEND_CELL)] 0]
   if {$cell eq ""} {
@@ -269,7 +270,7 @@ proc mend_hold {} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     for {set i 0} {$i < $count} {incr i} {
       insert_buffer -buffer_cell $cell -load_pins $pin -location [list [expr {$x / double($dbu)}] \
-        [expr {$y / double($dbu)}]] -buffer_name hold_mend -net_name hold_mend
+        [expr {$y / double($dbu)}]] -buffer_name hold_mend_cell -net_name hold_mend_net
       incr added
     }
     puts [format "ECO hold mend: %s at %.1f ps, %d cells, setup slack %.1f ps" $name $slack $count $setup]
