@@ -59,6 +59,14 @@ top_rebuild (design step)       aec_top     routed ECO        -194.9    -13.18  
 top_rebuild                     aec_top     sign-off          -11.8     -0.04       -3.8  \-        6    3,725 (\-)
 shared_input_chains (trial)     aec_shared  global route      +1.4      0           +9.6  0         \-   \-
 shared_input_chains (trial)     aec_shared  sign-off          -5.7      -0.01       -8.2  \-        0    7,933 (\-)
+shared_closure                  aec_lane    sign-off          +2.3      0           +8.6  \-        0    5,292 (\-)
+shared_closure                  aec_shared  global route      +1.4      0           +6.3  0         \-   \-
+shared_closure (as routed)      aec_shared  detailed route    -70.0     -0.85       -0.7  \-        0    \-
+shared_closure (step 2)         aec_shared  routed ECO        -4.9      -0.01       -1.9  \-        0    \-
+shared_closure (step 3)         aec_shared  routed ECO        -12.4     -0.01       -1.5  \-        0    \-
+shared_closure                  aec_shared  sign-off (FAIL)   -10.3     -0.01       -1.9  \-        0    7,939 (\-)
+top_trial (as routed)           aec_top     detailed route    -47.2     -2.35       -6.2  \-        0    \-
+top_trial (design step)         aec_top     routed ECO        -222.3    -32.69      -6.1  \-        0    \-
 ==============================  ==========  ================  ========  ==========  ====  ========  ===  ===================
 
 \* The top's detailed route was stopped in its second pass, after 16,198 router markers in the first.
@@ -85,4 +93,8 @@ aec_lane_routed.png, aec_shared_routed.png, aec_top_routed.png. partition_eco.rs
 routed ECO stage and their sign-off with it. top_rebuild.rst holds the top on the final partitions and outlines,
 and shared_input_chains.rst a trial build of the shared partition with its input chains' buffers on the line to their
 registers. reset_gate_starts.rst holds the reset runs on the partitions' gate netlists from random and all-ones
-starts.
+starts. shared_closure.rst holds both partitions rebuilt from their tree step for the last slack and
+their sign-off, top_trial.rst the top built again on the previous partitions to judge the fixes for its
+markers, hold, taps and ECO, top_wire_rc.rst the top's wire figures fitted to its routed extraction,
+floorplan_rows.rst the shared partition's floorplan rows, ir_levels.rst the IR figures across the levels, and
+power.rst the clock-gate check and the power figures.

@@ -1,0 +1,104 @@
+=====================================
+Partitions rebuilt for the last slack
+=====================================
+
+Both partitions were built again from their tree step on the committed scripts, the lane at 7 threads and
+the shared partition at 8, side by side (``make signoff-aec_lane``, ``make signoff-aec_shared``). The lane
+reruns because its tree step's stamp reads the scripts changed here; its own path through them is unchanged
+but for the ECO's constraint order. The shared partition's landed sign-off (runs/partition_rebuild.rst) was
+OPEN on slack alone: setup -17.8 ps at SS (``refin_data[49]`` and three CMAC operand selects), hold -3.7 ps at
+FF (``scan_in[3]`` to ``weight_word[0][43]/SI``). A trial with the input chains put on the line to their
+registers (runs/shared_input_chains.rst) left setup at -5.7 ps (``rst_n`` to ``rst_receive_n``) and hold at
+-8.2 ps at the same scan input.
+
+Causes and fixes
+================
+
+Input chains. The placement's repair buffers between an input's pin buffer and its register stayed where the
+register had been before the tree step moved it towards its pin. scripts/cts_finish.tcl spreads them on the
+line to the register (committed before this run, 87 buffers of 77 chains).
+
+Reset receive register. ``rst_n`` reaches ``rst_receive_n`` and the test-mode reset select, so the chain
+walk in scripts/cts_prepare.tcl, which followed single-load nets only, skipped it, and the placer had put the
+register by the reset's fan-out, 193 um from its pin. An input whose last net reaches exactly one register's
+data pin among other loads now moves that register alone::
+
+    cts: input rst_n reaches rst_receive_n$_DFF_P_ and 1 other loads
+    cts: input rst_n register rst_receive_n$_DFF_P_ moved 108.8 um, to 85.3 um from its pin
+
+It is the only such input in either partition (in the lane the register already stood within 10 um).
+
+Reference registers. The ECO read the stage's written SDC, whose ``at_mean_arrival`` reference registers
+had been chosen at an earlier stage on estimated wires. Its hold repair read ``weight_word[0][43]/SI`` at
++0.9 ps where sign-off read -8.2 ps. scripts/eco.tcl now loads the design with no constraints and reads the
+level's SDC once its first extraction is in. On the trial's database a session so ordered read -7.95 ps there
+(sign-off -8.15 ps).
+
+Hold mend. ``repair_timing -hold`` stops short of its margin at some endpoints (RSZ-0064) and stays there. Each
+endpoint it leaves under 5 ps gets BUFx2 delay cells on its own pin, counted at 10 ps of hold and 30 ps of
+setup a cell, towards 20 ps and within its setup slack. One BUFx2 at that SI pin gave 11.4 ps at FF on
+sign-off's extraction (20.5 ps of delay less 9.1 ps more hold time, since the sharper slew raises the flop's
+hold time).
+
+Third ECO step. After the shared partition's second step its own extraction read setup -4.9 ps on 3 endpoints,
+hold -1.9 ps at FF and 2 scan-enable pins 0.1 ps over the slew limit, so a third step (slew, then setup by
+sizing and hold) repairs on the second's extraction (designs/partition_eco.mk).
+
+Stages
+======
+
+Each ECO row is the step's own reading of its extraction.
+
+==============================  ============================  ============================
+figure (SS unless named)        aec_lane                      aec_shared
+==============================  ============================  ============================
+global route, setup / FF hold   -0.3 ps / +6.5 ps             +1.4 ps / +6.3 ps
+detailed route                  0 markers                     0 markers, 39 min, 26 GB
+as routed, setup                -1.3 ps, 2 endpoints          -70.0 ps, 39 endpoints
+as routed, slew pins SS         32                            213
+after step 1                    +1.7 ps, hold +8.6 ps at FF   -71.9 ps (design); 8 slew pins
+after step 2                    \-                            -4.9 ps, 3 endpoints; hold -1.9 ps
+                                                              at FF; 2 slew pins
+after step 3                    \-                            -12.4 ps, 1 endpoint (the mended SI);
+                                                              hold -1.5 ps at FF; no slew pin
+hold mend                       0 cells                       step 2: 3 cells; step 3: 4 cells
+                                                              (2 at weight_word[0][43]/SI)
+==============================  ============================  ============================
+
+Sign-off
+========
+
+``make signoff-aec_shared SIGNOFF_ARGS=--record`` on the shared partition::
+
+    SIGNOFF FAIL aec_shared (not signed off): 19 passed; failed: gatesim, equiv, rtl, structure, crossings,
+    power, ir, parasitics; open: slack
+
+Every group but slack failed on one fault of the hold mend: ``insert_buffer`` numbers the names it is given,
+and the mend gave its cells and their nets the same name, so five of each were called alike
+(``hold_mend11726`` and on). Yosys refuses the final netlist::
+
+    final.v:249072: ERROR: Cannot add cell `\hold_mend11726' because a signal with the same name was already created
+
+and the extraction left those five nets without parasitics. Slack read setup -10.3 ps at SS from ``scan_in[3]``
+to ``weight_word[0][43]/SI``, the endpoint that the mend gave two BUFx2 (117.1 ps and 27.4 ps on sign-off's
+extraction, against the 60 ps of setup that it had allowed for two), and hold -1.9 ps at FF from
+``step_data[20]`` to its register, which the repair had read above the mend's 5 ps threshold. The mend now
+names cells and nets apart and counts 55 ps of setup a cell; the partition has not been built again with it.
+
+The figures went into runs/signoff.csv (setup -10.3 ps, hold -1.9 ps, cell area 7,939.2 um2); its power
+figure is missing, since the power group failed with the rest. Own checks on the final database: 1.12% hold
+buffers, 17.5% SLVT, 53.6% utilization. The full reroute of every signal net in each ECO step moves paths
+that the step did not touch: the third step repaired slew and hold and left setup 7.5 ps worse than the
+second had.
+
+The lane: ``SIGNOFF PASS aec_lane: 28 passed`` with ``--record``, setup +2.3 ps, hold +8.6 ps, die area
+21,682 um2 against its goal of 21,682 um2; own checks on its final database read 2.21% hold buffers, 10.5%
+SLVT and 54.0% utilization.
+
+Not done
+========
+
+- The shared partition's first detailed route was killed for memory (the top trial's route ran beside it) and
+  ran again from its global route.
+- No top has been built on these partitions.
+- The shared partition's rebuild with the corrected mend did not run in this session.

@@ -10,14 +10,19 @@ one shared partition and four copies of a mic-pair lane, 33 SRAMs in all.
 ![routed top level](runs/aec_top_routed.png)
 
 The design is described in doc/ (pennyroyal-aec design specification, interface specification, integration
-notes and the design review table). It is **not signed off**. Every level has been through the whole flow once,
-and the RTL is frozen. Both partitions were rebuilt at their final outlines and signed off (runs/partition_rebuild.rst):
-the lane passes, the shared partition is open on setup and hold by under 18 ps. The top was built again on them,
-at its final outline and on the frozen RTL, routed, repaired by its routed ECO stage and signed off
-(runs/top_rebuild.rst): it fails on 6 router markers at one spot (3 shorts, which LVS and DRC read too) and is
-open on setup (-11.8 ps), hold (-3.8 ps), slew (173 pins) and levels; IR passes at 1.14%. Figures in the table
-below name the run that made them; the layouts are those of commit ae20d39's scripts, and the script changed after
-them (the shared partition's input chains, runs/shared_input_chains.rst) has not yet been run in a landed build.
+notes and the design review table). It is **not signed off**. Every level has been through the whole flow, and
+the RTL is frozen. The partitions were rebuilt from their tree step on the committed scripts (runs/shared_closure.rst):
+the lane passes sign-off again, and the shared partition fails it on a fault of the new hold mend (cells and
+nets named alike), since corrected but not yet run. The top was last built on
+the partitions before that rebuild (runs/top_rebuild.rst): it fails on 6 router markers at the strip's corner (3
+shorts, which LVS and DRC read too) and is open on setup (-11.8 ps), hold (-3.8 ps), slew (173 pins), tap spread
+and levels. A trial top on the same partitions with the committed grid routed with no marker, and the ECO's tap
+trim and constraint order were measured there (runs/top_trial.rst); no top has yet been built on the rebuilt
+partitions. Figures in the table name the run that made them. The top's picture and figures are those of
+runs/top_rebuild.rst (scripts of ae20d39); the partitions' are this session's builds.
+
+Each level runs at a pinned thread count (`CORES_aec_lane` 7, `CORES_aec_shared` 8, `CORES_aec_top` 8 in the
+Makefile), since a flow run repeats exactly only at one count; the two partitions are built side by side.
 
 ## Targets and results
 
@@ -42,15 +47,17 @@ them (the shared partition's input chains, runs/shared_input_chains.rst) has not
 | partition tree latency | 280 ps within 15 ps | routed means 272.6 ps (lane), 291.1 ps (shared) | runs/partition_rebuild.rst, reports/6_final_insertion.rpt |
 | clock insertion, flat, derated | 595 ps | 526.4 ps on the final netlists and parasitics | runs/top_rebuild.rst, `make checks` |
 | skew, flat | 100 ps | 85.6 ps (a lane SRAM at 440.8 ps to a lane register at 526.4 ps) | runs/top_rebuild.rst, `make checks` |
-| hold-buffer area | under 10% of cell area | 2.22% lane, 1.04% shared, 1.39% top | runs/partition_rebuild.rst, runs/top_rebuild.rst, `make checks` |
-| SLVT share | 25% of cells | 10.5% lane, 17.5% shared, 6.5% top | runs/partition_rebuild.rst, runs/top_rebuild.rst, `make checks` |
-| utilization after routing | plan 54% lane, 52% shared, within 3 points | 54.0% lane, 53.6% shared | runs/partition_rebuild.rst, `make check-utilization` |
+| hold-buffer area | under 10% of cell area | 2.21% lane, 1.12% shared, 1.39% top | runs/shared_closure.rst, runs/top_rebuild.rst, `make checks` |
+| SLVT share | 25% of cells | 10.5% lane, 17.5% shared, 6.5% top | runs/shared_closure.rst, runs/top_rebuild.rst, `make checks` |
+| utilization after routing | plan 54% lane, 52% shared, within 3 points | 54.0% lane, 53.6% shared | runs/shared_closure.rst, `make check-utilization` |
 | flat timing, final netlists and parasitics | setup and hold met | setup -7.9 ps at SS inside the shared partition; hold -4.0 ps at FF in the shift mode at u_ingress.beat_valid; cross-partition hold +12.6 ps | runs/top_rebuild.rst, `make checks` |
-| top IR, own run with partition loads | 14.0 mV a rail | 15.40 mV VDD (not met), 13.90 mV VSS | runs/top_rebuild.rst, `make ir-aec_top` |
+| top IR, own run with partition loads | 14.0 mV a rail | 15.40 mV VDD (not met), 13.90 mV VSS, vectorless | runs/top_rebuild.rst, runs/ir_levels.rst, `make ir-aec_top` |
+| IR stacked, top plus partition | 21.0 mV (3%) a rail | 15.42 mV VDD, 13.87 mV VSS | runs/ir_levels.rst, `make ir-stack` |
+| lane IR, workload from its pins | 7.0 mV (1%) | 3.52 mV VDD, 3.18 mV VSS (the flow's vectorless 24.1 mV at 0.63 V is not this figure) | runs/ir_levels.rst |
 | top routed | no DRC, timing met | 6 router markers (3 M4 shorts) at the shared partition's east edge after the routed ECO, setup -11.8 ps at SS (6 endpoints, TNS -43.9 ps) | runs/top_rebuild.rst |
-| aec_lane routed and repaired | no DRC, timing met | 0 DRC, setup +1.7 ps at SS, hold +7.3 ps at FF, no slew miss (142.128 x 152.55 um) | runs/partition_rebuild.rst, `signoff run signoff/aec_lane.toml` |
-| sign-off, aec_lane | SIGNOFF PASS | **SIGNOFF PASS** (27 groups passed) at the final outline | runs/signoff.csv, runs/partition_rebuild.rst |
-| sign-off, aec_shared | SIGNOFF PASS | OPEN on slack alone (setup -17.8 ps at SS on 6 endpoints, hold -3.7 ps at FF on one scan input); clocks and electrical pass | runs/signoff.csv, runs/partition_rebuild.rst |
+| aec_lane routed and repaired | no DRC, timing met | 0 DRC, setup +2.3 ps at SS, hold +8.6 ps, no slew miss (142.128 x 152.55 um) | runs/shared_closure.rst, `make signoff-aec_lane` |
+| sign-off, aec_lane | SIGNOFF PASS | **SIGNOFF PASS** (28 passed, die area goal met) at the final outline, recorded | runs/signoff.csv, runs/shared_closure.rst |
+| sign-off, aec_shared | SIGNOFF PASS | FAIL: 19 groups pass; gatesim, equiv, rtl, structure, crossings, power, ir and parasitics fail on the hold mend's cells and nets named alike; slack open (setup -10.3 ps at SS at the mended scan input, hold -1.9 ps at FF) | runs/signoff.csv, runs/shared_closure.rst |
 | sign-off, aec_top | SIGNOFF PASS | FAIL on routing, drc and lvs (the 6 markers and their 3 shorts); open on slack (setup -11.8 ps at SS, hold -3.8 ps at FF), electrical (173 slew pins) and levels; ir passes (1.14% VDD, 1.03% VSS), as do clocks, macros, crossings and structure | runs/signoff.csv, runs/top_rebuild.rst |
 
 Figures come from the runs that the last column names, on the commit that added them; the own checks' clock
@@ -60,49 +67,43 @@ figures use placement parasitics and the black-box partition views at the top, s
 
 Closed:
 
-* The specification, interface specification, integration notes and review table, with the second review's
-  cases L11 to L13, B9 and B10 (frame alignment at channel 0, the 0.5 step limit, the register crossing through
-  a core reset, no turned SRAM, partition loads in the top's IR run).
+* The specification, interface specification, integration notes and review table; every review row has its
+  final status and the run that covers it (doc/design_review.rst).
 * The bit-accurate model (model/) writes the bench's vectors and shows convergence, stability through a playback
   pause and through isolated bursts at the largest step (runs/model_convergence.rst).
-* The whole RTL at full size with every unit and all 33 SRAMs; `LANE_CMACS` is 1.
-* The self-checking top-level testbench passes all 11 runs; the four-state Icarus run passes and is in CI.
-* Every level synthesises and places within the -45 ps target; `signoff run --early` passes on all three levels.
-* Scan is stitched at every level (16 chains) and the scan shift simulation pushes a pattern through every chain
-  of the final netlists.
-* Every level has been routed to GDS once. The partitions' routed ECO stage repairs in steps (slew, then
-  setup and hold), each on its own extraction, and routes every signal net again from the guides
-  (runs/partition_rebuild.rst). The top's ECO stage repairs in two steps, each extracting in a process of
-  its own and routing only the nets that it changed (runs/top_eco.rst).
-* The top on the rebuilt partitions, its final outline and the frozen RTL: routed, repaired by its ECO
-  steps and signed off (runs/top_rebuild.rst). Its IR passes in sign-off (1.14% on VDD, against 7.09% on
-  the last top) with the partitions' straps in pieces and 16 um bump pads; flat skew (85.6 ps), flat
-  insertion (526.4 ps) and flat cross-partition hold (+12.6 ps) are met.
-* The lane is signed off (SIGNOFF PASS) at its final outline, 142.128 x 152.55 um, at 54.0% after routing.
-* The shared partition passes clocks (port-register skew, tree mean 291.1 ps) and electrical in sign-off on
-  its new tree, with its input registers at the band's edge level with their pins.
-* RTL freeze is declared (doc/specification.rst, RTL freeze): the last change is the error tree's, called
-  for by the routed top's worst path (-73.4 ps, u_errsum.error_i[138] to u_errsum.partial_i[0]). Later RTL
-  changes need a reason from a report, a review or a failing test.
+* The whole RTL at full size with every unit and all 33 SRAMs; `LANE_CMACS` is 1. RTL freeze is declared
+  (doc/specification.rst, RTL freeze).
+* The self-checking top-level testbench passes all 11 runs, the four-state run passes, and every clock gate is
+  checked against the beats and frames of each run (runs/power.rst). Gate-level reset runs from random and
+  all-ones starts pass on both partitions' netlists (runs/reset_gate_starts.rst).
+* Scan is stitched at every level (16 chains), and the scan shift simulation pushes a pattern through every
+  chain of the final netlists.
+* The lane is signed off (SIGNOFF PASS, recorded) at its final outline, rebuilt on the committed scripts.
+* The shared partition's floorplan rows: the check's edge-row tolerance and its halo stage were wrong, and the
+  placement follows the plan (runs/floorplan_rows.rst).
+* IR across the levels: the lane's 24.1 mV was the flow's vectorless figure at 0.63 V; at the workload from its
+  pins it uses 3.52 mV of its 7.0 mV, and the stacked drop passes on both rails (runs/ir_levels.rst).
+* Hand-off reports: pins, port budgets, flat timing, clock insertion and taps, scan chains with a STIL file,
+  and power (`make handoff-reports`).
 
 Open (each with its figure in signoff/pending):
 
-* The top's sign-off fails on 6 router markers where the channel between the shared partition and lane 3
-  meets the strip (3 M4 shorts to the supply straps, which LVS and DRC read too). The route stage left 5
-  there and the ECO routes only the nets it changes. A trial that routed the 628 nets near the markers again
-  in a session of its own made them worse (122 markers after 10 rounds) and was stopped (runs/top_rebuild.rst).
-* The top misses setup by 11.8 ps at SS on 6 endpoints (lane error outputs into the strip's error
-  registers, through BUFx2 and BUFx3 repair buffers), hold by 3.8 ps at FF on 2 endpoints at s_axis_tvalid,
-  and has 173 pins over the slew limit; its tap spread is 24.3 ps (20 ps) and our own IR run reads 15.40 mV
-  on VDD (14.0 mV).
-* The shared partition misses setup by 17.8 ps at SS on 6 endpoints (an input port and three CMAC operand
-  selects) and hold by 3.7 ps at FF on one scan input, after its two-step ECO (-79.0 ps on 81 endpoints
-  before it). The input port's path ran to a repair buffer 92 um beyond its register; a trial build with
-  such buffers put on the line to their registers read -5.7 ps of setup and -8.2 ps of hold at sign-off
-  (runs/shared_input_chains.rst). That change is committed; the landed layout is the one before it.
+* The shared partition's rebuild fails sign-off: the routed ECO's hold mend named five cells and their nets
+  alike, which breaks the netlist and the extraction, and its two cells at one scan input left setup at -10.3 ps;
+  hold misses by 1.9 ps at FF at an input register. The mend is corrected and the partition not yet rebuilt
+  with it (runs/shared_closure.rst). Its reset input and input chains, the ECO's constraint order and the hold
+  mend otherwise met their causes: rst_n's path and the input chains no longer appear among the misses.
+* The top has not been built on the rebuilt partitions. The landed top (runs/top_rebuild.rst) fails on 6 router
+  markers at the strip's corner and is open on setup (-11.8 ps), hold (-3.8 ps), slew (173 pins), tap spread
+  (24.3 ps) and its own vectorless IR run (15.40 mV on VDD against 14.0 mV). The causes are found and the fixes
+  committed: the strip's corner strap pair (a trial routed with no marker), the ECO's constraint order (hold),
+  the tap trim (16.0 to 4.5 ps in the trial) and the top's wire figures for placement and global route
+  (runs/top_wire_rc.rst). The ECO's design step still makes setup worse on long nets: its latest form, which
+  cuts nets longer than 120 um, has not finished a run (runs/top_trial.rst).
 * The model's ERLE-rise check misses (4.2 dB against 5 dB in 40 frames). The target asks for a faster rate than
   NLMS with 32 weights a bin reaches at any step (floating-point NLMS gains 3.7 dB on the same scene), and neither
   the 0.5 step limit, the normaliser nor the deviation filter's share brings it to 5 dB (runs/model_erle_rise.rst).
+* Review row L8 (a register write in the frame's copy cycle) has no bench run.
 
 ## Building and testing
 
@@ -118,7 +119,7 @@ It checks the model and its vectors, runs the four-state reset simulation, runs 
 gate check bound in (seen to fail on its two bad inputs under tests/cases/clock_gate_*), runs
 `signoff run signoff/aec_top.toml --only lock,design,bench,coverage,mutants,faults`, takes the shared partition
 through global placement with the flow gate (seen to fail on its four bad inputs under tests/cases/flow_gate/) and
-the floorplan check, and runs `signoff run --early` on every level. A clean run took 20 to 24 minutes on 15 cores.
+the floorplan check, and runs `signoff run --early` on every level. A clean run took 21.8 minutes on 15 cores shared with two layout runs.
 
 Other targets:
 
@@ -137,5 +138,6 @@ Other targets:
 | `make ci-clock-gates`, `make idle-activity` | every bench run with the clock gate check bound in, and the activity of the top's own logic between frames (tests/clock_gates/run.sh) |
 | `make test-floorplan-check` | the floorplan check's bad inputs on the placed top and shared partition |
 | `make ir-stack`, `make test-ir-stack` | each rail's drop across the levels (the last top IR run at the partitions' pins plus each partition's own drop) against 3% of 0.7 V, and its bad inputs |
+| `make synth-cmac` | one CMAC synthesised alone with the partitions' settings, with its cell count (runs/first_synthesis.rst) |
 | `python3 model/converge.py` | the model's convergence and stability run |
 | `python3 model/erle_rise.py` | the ERLE-rise miss against the step limit, the normaliser, the deviation share and the NLMS rate (runs/model_erle_rise.rst) |
