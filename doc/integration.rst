@@ -374,9 +374,13 @@ beside it holds its figure.
      - figure
      - record
    * - ``aec_shared:slack``
-     - setup -17.8 ps at SS on 6 of 12,151 endpoints, worst from ``refin_data[49]`` to its register; hold
-       -3.7 ps at FF on one endpoint, ``scan_in[3]`` to ``weight_word[0][43]/SI``
-     - runs/partition_rebuild.rst
+     - setup -10.3 ps at SS, ``scan_in[3]`` to ``weight_word[0][43]/SI`` through the hold mend's two cells;
+       hold -1.9 ps at FF, ``step_data[20]`` to its register
+     - runs/shared_closure.rst
+   * - ``aec_shared`` gatesim, equiv, rtl, structure, crossings, power, ir, parasitics
+     - the hold mend named five cells and their nets alike, which breaks the netlist and the extraction;
+       corrected in the flow, not yet rebuilt
+     - runs/shared_closure.rst
    * - ``aec_top:slack``
      - setup -11.8 ps at SS on 6 of 8,277 endpoints (TNS -43.9 ps), ``u_lane0/err_data[73]`` to
        ``u_errsum.error_i[41]``; hold -3.8 ps at FF on 2 endpoints, ``s_axis_tvalid`` to
@@ -396,8 +400,9 @@ beside it holds its figure.
      - 6 M4.AUX.3 (M4 may not bend) on the wires of the 3 shorts
      - runs/top_rebuild.rst
    * - ``aec_top:levels``
-     - the shared partition's sign-off is OPEN on slack; the lane's passes
-     - runs/signoff.csv, runs/partition_rebuild.rst
+     - the landed top was signed off on the shared partition before its rebuild; the rebuilt shared
+       partition's sign-off fails; the lane's passes
+     - runs/signoff.csv, runs/shared_closure.rst
    * - ``aec_top-ir-own``
      - 15.40 mV on VDD against 14.0 mV with the partitions loaded (VSS 13.90 mV)
      - runs/top_rebuild.rst
