@@ -13,13 +13,13 @@ The design is described in doc/ (pennyroyal-aec design specification, interface 
 notes and the design review table). It is **not signed off**. Every level has been through the whole flow, and
 the RTL is frozen. The partitions were rebuilt from their tree step on the committed scripts (runs/shared_closure.rst):
 the lane passes sign-off again, and the shared partition fails it on a fault of the new hold mend (cells and
-nets named alike), since corrected but not yet run. The top was last built on
-the partitions before that rebuild (runs/top_rebuild.rst): it fails on 6 router markers at the strip's corner (3
-shorts, which LVS and DRC read too) and is open on setup (-11.8 ps), hold (-3.8 ps), slew (173 pins), tap spread
-and levels. A trial top on the same partitions with the committed grid routed with no marker, and the ECO's tap
-trim and constraint order were measured there (runs/top_trial.rst); no top has yet been built on the rebuilt
-partitions. Figures in the table name the run that made them. The top's picture and figures are those of
-runs/top_rebuild.rst (scripts of ae20d39); the partitions' are this session's builds.
+nets named alike), since corrected but not yet run. The top was last built on the partitions before that
+rebuild (runs/top_rebuild.rst): it fails on 6 router markers at the strip's corner (3 shorts, which LVS and DRC
+read too) and is open on setup (-11.8 ps), hold (-3.8 ps), slew (173 pins), tap spread and levels. A trial top
+on the same partitions with the committed grid routed with no marker, and the ECO's tap trim and constraint
+order were measured there (runs/top_trial.rst); no top has yet been built on the rebuilt partitions. Figures
+in the table name the run that made them. The top's picture and figures are those of runs/top_rebuild.rst
+(scripts of ae20d39), and the partitions' those of runs/shared_closure.rst.
 
 Each level runs at a pinned thread count (`CORES_aec_lane` 7, `CORES_aec_shared` 8, `CORES_aec_top` 8 in the
 Makefile), since a flow run repeats exactly only at one count; the two partitions are built side by side.
