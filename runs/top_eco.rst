@@ -8,12 +8,12 @@ strip's registers. The routed ECO stage (``make eco-aec_top``, ``scripts/top/eco
 layout on its own extraction. It runs in two steps, each in a session of its own and each routing only the
 nets that it changed:
 
-=========  =============================================================================  ===============
-step       edits                                                                          output
-=========  =============================================================================  ===============
+=========  ================================================================================  ===============
+step       edits                                                                             output
+=========  ================================================================================  ===============
 design     the SRAM's clock branch, stray clock sinks, slew and capacitance (repair_design)  ``5_4_eco.odb``
-timing     setup by sizing only, then hold buffers                                        ``5_5_eco.odb``
-=========  =============================================================================  ===============
+timing     setup by sizing only, then hold buffers                                           ``5_5_eco.odb``
+=========  ================================================================================  ===============
 
 ``5_route.odb`` is a copy of the second step's database, and the final stage and GDS follow from it.
 

@@ -1,6 +1,6 @@
-=====================
+======================
 Top route, second pass
-=====================
+======================
 
 The second pass takes the top through the flow again on the partitions' views from their routed ECO
 stage (the lane's and the shared partition's abstracts of commit 1c4fbdd). Three things changed from the
