@@ -127,7 +127,7 @@ idle-activity:
 # inputs (args), on a copy of one level's netlist changed by a sed script (level, damage.sed), on a
 # copy of the top's database changed by an OpenROAD Python script (damage.py), or a mix. The run
 # must fail with a FAIL line that matches its expect file.
-HANDOFF_CASES = $(patsubst handoff_%,%,$(notdir $(wildcard tests/cases/handoff_*)))
+HANDOFF_CASES = $(patsubst handoff_%,%,$(filter-out handoff_views_%,$(notdir $(wildcard tests/cases/handoff_*))))
 handoff_netlists = $(foreach level,$(HANDOFF_LEVELS),netlist_$(level)=$(HANDOFF_$(level)_NETLIST);)
 .PHONY: test-handoff-reports $(addprefix handoff-case-,$(HANDOFF_CASES))
 test-handoff-reports:
@@ -151,6 +151,121 @@ $(addprefix handoff-case-,$(HANDOFF_CASES)): handoff-case-%:
 	expected=$$(cat $$folder/expect); \
 	if $(MAKE) --no-print-directory $$(cat $$folder/target) $$args > $$out/run.log 2>&1; then \
 	  echo "$*: the report passed a bad input (see $$out/run.log)"; exit 1; fi; \
+	if grep -qE "^FAIL $$expected" $$out/run.log; then \
+	  echo "$*: failed on $$expected as it must"; grep -E "^FAIL $$expected" $$out/run.log | head -3; \
+	else echo "$*: failed, but not on $$expected (see $$out/run.log)"; exit 1; fi
+
+# VIEW LOADING
+# Every view of the hand-off package is loaded once: the netlists linked in OpenSTA, the Liberty and
+# LEF pins against the netlist's ports, the top's parasitics and each mode's constraints on the
+# hierarchical netlist, and the GDS in KLayout with its cells and SRAMs. A session writes its records
+# under VIEWS_OUT/records, and tools/handoff/views.py compares them and writes VIEWS_OUT/views.rst.
+# Every view can be given on the command line (VIEW_<name>).
+VIEWS ?= $(HANDOFF)
+PYTHON_EXE ?= python3
+VIEWS_OUT ?= $(VIEWS)/check
+VIEWS_RECORDS = $(VIEWS_OUT)/records
+VIEWS_SRAMS = 33
+VIEWS_BLOCKS = aec_lane=4 aec_shared=1
+VIEW_NETLIST ?= $(VIEWS)/aec_top/aec_top.v
+VIEW_FLAT_NETLIST ?= $(VIEWS)/aec_top/aec_top_flat.v
+$(foreach corner,slow fast,$(eval VIEW_aec_top_$(corner) ?= $(VIEWS)/aec_top/aec_top_$(corner).lib))
+$(foreach level,$(PARTITIONS),$(foreach corner,slow typ fast,\
+	$(eval VIEW_$(level)_$(corner) ?= $(VIEWS)/$(level)/$(level)_$(corner).lib)))
+$(foreach level,$(HANDOFF_LEVELS),$(eval VIEW_$(level)_LEF ?= $(VIEWS)/$(level)/$(level).lef))
+$(foreach level,$(HANDOFF_LEVELS),$(eval VIEW_$(level)_GDS ?= $(VIEWS)/$(level)/$(level).gds))
+$(foreach level,$(PARTITIONS),$(eval VIEW_$(level)_SPEF ?= $(VIEWS)/$(level)/$(level).spef))
+$(foreach corner,SS FF TT,$(eval VIEW_SPEF_$(corner) ?= $(VIEWS)/aec_top/aec_top_$(corner).spef))
+$(foreach mode,func shift,$(eval VIEW_SDC_$(mode) ?= $(VIEWS)/aec_top/aec_top_$(mode).sdc))
+
+VIEWS_LIBERTY = $(CHECK_ss_LIBERTY)
+VIEW_LIBERTY_ARGS = $(foreach corner,slow fast,aec_top=$(VIEW_aec_top_$(corner))) \
+	$(foreach level,$(PARTITIONS),$(foreach corner,slow typ fast,$(level)=$(VIEW_$(level)_$(corner))))
+VIEW_LEF_ARGS = $(foreach level,$(HANDOFF_LEVELS),$(level)=$(VIEW_$(level)_LEF))
+VIEW_GDS_ARGS = $(foreach level,$(HANDOFF_LEVELS),$(level)=$(VIEW_$(level)_GDS))
+VIEW_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+VIEWS_CLOCKS_func = clk 889 reg_clk 4000
+VIEWS_CLOCKS_shift = clk 5000 reg_clk 5000
+VIEWS_CASE_func = test_mode 0 scan_en 0
+VIEWS_CASE_shift = test_mode 1 scan_en 1
+
+netlist_session = env VIEWS_KIND=$(1) VIEWS_NETLIST=$(2) VIEWS_LIBERTY='$(VIEWS_LIBERTY)' \
+	VIEWS_RECORDS=$(VIEWS_RECORDS)/netlist_$(1).tsv sta -no_splash -threads $(HANDOFF_THREADS) -exit tools/handoff/load_netlist.tcl
+# The top's parasitics are read one corner a session, each under the partitions' own. The modes'
+# constraints are read on the bare netlist.
+timing_session = env VIEWS_NETLIST=$(VIEW_NETLIST) VIEWS_LIBERTY='$(VIEWS_LIBERTY)' \
+	VIEWS_RECORDS=$(VIEWS_RECORDS)/timing_$(1).tsv $(2) \
+	sta -no_splash -threads $(HANDOFF_THREADS) -exit tools/handoff/load_timing.tcl
+parasitics_session = $(call timing_session,$(1),VIEWS_TOP_SPEF=$(1)=$(VIEW_SPEF_$(1)) \
+	VIEWS_PARTITION_SPEF='$(foreach lane,0 1 2 3,u_lane$(lane)=$(VIEW_aec_lane_SPEF)) u_shared=$(VIEW_aec_shared_SPEF)')
+constraints_session = $(call timing_session,$(1),VIEWS_MODE=$(1) VIEWS_SDC=$(VIEW_SDC_$(1)) \
+	VIEWS_CLOCKS='$(VIEWS_CLOCKS_$(1))' VIEWS_CASE='$(VIEWS_CASE_$(1))')
+
+VIEW_CHECKS = check-views-netlist check-views-flat check-views-liberty check-views-lef check-views-gds \
+	check-views-SS check-views-FF check-views-TT check-views-func check-views-shift
+.PHONY: check-views check-views-table $(VIEW_CHECKS)
+check-views:
+	@rm -rf $(VIEWS_RECORDS)
+	@mkdir -p $(VIEWS_RECORDS)
+	@status=0; $(MAKE) --no-print-directory -k -j1 $(VIEW_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-views-table || status=1; exit $$status
+
+check-views-table:
+	@python3 tools/handoff/views.py --records $(VIEWS_RECORDS) --srams $(VIEWS_SRAMS) \
+	  $(addprefix --block ,$(VIEWS_BLOCKS)) $(addprefix --liberty ,$(VIEW_LIBERTY_ARGS)) \
+	  $(addprefix --lef ,$(VIEW_LEF_ARGS)) $(addprefix --gds ,$(VIEW_GDS_ARGS)) \
+	  --netlist hierarchical=$(VIEW_NETLIST) --netlist flat=$(VIEW_FLAT_NETLIST) \
+	  --input 'hand-off package $(VIEWS)' --out $(VIEWS_OUT)/views.rst
+
+$(VIEW_CHECKS): CHECK_OUT = $(VIEWS_OUT)
+check-views-netlist:
+	$(call run_check,views_netlist,$(call netlist_session,hierarchical,$(VIEW_NETLIST)))
+
+check-views-flat:
+	$(call run_check,views_flat,$(call netlist_session,flat,$(VIEW_FLAT_NETLIST)))
+
+check-views-liberty:
+	$(call run_check,views_liberty,env VIEWS_ABSTRACT_LIBERTY='$(VIEW_LIBERTY_ARGS)' \
+	  VIEWS_RECORDS=$(VIEWS_RECORDS)/liberty.tsv sta -no_splash -exit tools/handoff/load_liberty.tcl)
+
+check-views-lef:
+	$(call run_check,views_lef,openroad -threads 1 -python -exit tools/handoff/load_lef.py --tech $(VIEW_TECH_LEF) \
+	  $(addprefix --lef ,$(VIEW_LEF_ARGS)) --records $(VIEWS_RECORDS)/lef.tsv)
+
+check-views-gds:
+	$(call run_check,views_gds,$(PYTHON_EXE) tools/handoff/load_gds.py $(addprefix --gds ,$(VIEW_GDS_ARGS)) \
+	  --records $(VIEWS_RECORDS)/gds.tsv)
+
+check-views-SS check-views-FF check-views-TT: check-views-%:
+	$(call run_check,views_$*,$(call parasitics_session,$*))
+
+check-views-func check-views-shift: check-views-%:
+	$(call run_check,views_$*,$(call constraints_session,$*))
+
+# Each case under tests/cases/handoff_views_* runs the targets that its file target names on the
+# package, with one view (the variable that its file view names) replaced by a copy changed by a sed
+# script (damage.sed) or a KLayout script (damage.py), or with other inputs (args). The run must
+# fail with a FAIL line that matches its expect file.
+VIEWS_CASES = $(patsubst handoff_views_%,%,$(notdir $(wildcard tests/cases/handoff_views_*)))
+.PHONY: test-handoff-views $(addprefix views-case-,$(VIEWS_CASES))
+test-handoff-views:
+	@$(MAKE) --no-print-directory -k -j1 $(addprefix views-case-,$(VIEWS_CASES))
+$(addprefix views-case-,$(VIEWS_CASES)): views-case-%:
+	@folder=tests/cases/handoff_views_$*; out=$(VIEWS_OUT)/cases/$*; rm -rf $$out; mkdir -p $$out/records; \
+	args="VIEWS_OUT=$$out"; \
+	if [ -f $$folder/view ]; then \
+	  variable=$$(cat $$folder/view); source='$($(shell cat tests/cases/handoff_views_$*/view 2>/dev/null))'; \
+	  damaged=$$out/$$(basename "$$source"); \
+	  if [ -f $$folder/damage.sed ]; then sed -f $$folder/damage.sed "$$source" > $$damaged; \
+	  else $(PYTHON_EXE) $$folder/damage.py "$$source" $$damaged > $$out/damage.log 2>&1; fi \
+	    || { echo "$*: the damage failed"; exit 1; }; \
+	  if cmp -s "$$source" $$damaged; then echo "$*: the damage changed nothing in $$source"; exit 1; fi; \
+	  args="$$args $$variable=$$damaged"; \
+	fi; \
+	if [ -f $$folder/args ]; then args="$$args $$(cat $$folder/args)"; fi; \
+	expected=$$(cat $$folder/expect); \
+	if $(MAKE) --no-print-directory -k $$(cat $$folder/target) $$args > $$out/run.log 2>&1; then \
+	  echo "$*: the views passed a bad input (see $$out/run.log)"; exit 1; fi; \
 	if grep -qE "^FAIL $$expected" $$out/run.log; then \
 	  echo "$*: failed on $$expected as it must"; grep -E "^FAIL $$expected" $$out/run.log | head -3; \
 	else echo "$*: failed, but not on $$expected (see $$out/run.log)"; exit 1; fi

@@ -1,0 +1,1 @@
+/^  PIN csr_ack$/,/^  END csr_ack$/s/DIRECTION OUTPUT/DIRECTION INPUT/

@@ -1,0 +1,1 @@
+s/pin("csr_ack")/pin("csr_ack_renamed")/

@@ -1,0 +1,1 @@
+/^module aec_shared /,/^endmodule/d

@@ -1,0 +1,1 @@
+s/^set mode shift$/set mode func/
