@@ -335,31 +335,133 @@ measured.
 Hand-off views
 ==============
 
-``make handoff`` copies the views of each level out of the flow's results. For the block they are taken from
-the top's final database and its sign-off.
+``make handoff`` writes the views of each level under build/handoff, one folder a level. The partitions'
+folders hold their own GDS, LEF, Liberty (slow, typical and fast), netlist, SPEF and SDC, copied from their
+flow results. The block's folder holds the views that the SoC takes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``aec_top.gds``
+     - layout of the block, with the partitions' layouts merged in
+   * - ``aec_top.v``
+     - hierarchical netlist: the top's netlist followed by one definition each of ``aec_lane`` and
+       ``aec_shared``
+   * - ``aec_top_flat.v``
+     - the same netlist flattened by Yosys, with the kit's cells and SRAMs as black boxes
+   * - ``aec_top_SS.spef``, ``aec_top_FF.spef``, ``aec_top_TT.spef``
+     - sign-off's extraction of the top's own nets, one file a corner
+   * - ``aec_top_func.sdc``, ``aec_top_shift.sdc``
+     - constraints/aec_top.sdc with its mode set, one file a mode
+   * - ``aec_top.lef``
+     - abstract of the block, with pins on M4 and M5, supply pins on M9 and the used layers as obstructions
+   * - ``aec_top_slow.lib``, ``aec_top_fast.lib``
+     - timing model of the block at SS and FF
+
+The kit's RC rules have a single corner, so the three SPEF files hold the same parasitics. A partition's
+parasitics are in its own folder and must be read under every copy of it (``read_spef -path u_lane0``).
+
+Each Liberty view is written from the final database with sign-off's extraction of its corner, one session a
+corner, with the clocks propagated and no source latency. The constraints are read with ``test_mode`` and
+``scan_en`` free, as in the flow, so every arc covers the paths of both modes. The ports' driving cell is
+left out, because the model would count it into every arc and the SoC's own driver would then be counted
+twice.
+
+The mode files still source /opt/signoff/sdc.tcl, whose ``at_mean_arrival`` refers the port delays to the
+register nearest the mean clock arrival at the corner in use. A tool without that file can read sign-off's
+constraints as read (build/signoff/aec_top/timing/MODE/CORNER/effective.sdc), which name that register at
+each corner.
+
+``make handoff-reports`` writes the tables that go with the views: the pin table, the partitions' port
+budgets beside flat timing, the clock insertion and taps at SS and FF, the scan chains with their STIL file,
+and the worst flat setup and hold paths of both modes with the hold paths between levels on their own.
+
+Loading the views
+-----------------
+
+``make check-views`` loads every view of the package once and writes build/handoff/check/views.rst. It
+fails on any miss, and ``make handoff`` runs it last.
+
+* The netlists are linked in OpenSTA with the kit's SS cells and SRAMs. A module that nothing defines, a cell
+  without a library cell, or an SRAM count other than the block's 33 fails.
+* Each Liberty view is read in OpenSTA and its pins are compared bit by bit, with their directions, with the
+  ports of the same cell in the hierarchical netlist.
+* Each LEF view is read in OpenROAD and compared in the same way, and it must have ``VDD`` and ``VSS`` and a
+  shape on every pin.
+* Each corner's SPEF of the top is read in OpenSTA on the hierarchical netlist, with the partitions' own
+  under every copy. A warning or a loaded driver without full parasitics fails.
+* Each mode's SDC is read in OpenSTA on the netlist, with the tree taken as built. A warning fails, and so do
+  clock periods and ``test_mode`` and ``scan_en`` values other than those of the mode (Test, above).
+* Each GDS is read in KLayout. Its top cell must be the level, every placed cell must have layout, and in the
+  block the partitions and the SRAMs of each master must be placed as often as the netlist has them.
+
+``make test-handoff-views`` runs the check on damaged copies of the package (tests/cases/handoff_views_*):
+a netlist without the shared partition's module, the hierarchical netlist given as the flat one, a Liberty
+view with ``csr_ack`` renamed, a LEF view with ``csr_ack`` turned to an input, a GDS whose ``aec_shared`` has
+lost its definition, a SPEF with a net renamed, and the shift mode's file set to the functional mode. Each
+case must fail on the item it damages.
+
+The figures below come from one run of ``make -k handoff-files-aec_lane handoff-files-aec_shared
+handoff-files-aec_top check-views`` with the scripts of this commit, on the top of runs/top_rebuild.rst
+(its final database and sign-off's extraction) and on the partitions as rebuilt in runs/shared_closure.rst.
+No layout was built for it. The top was laid out on the partitions before that rebuild, so this package is not
+one release: the block's GDS holds the older partition layouts, while the partitions' own views, the
+hierarchical netlist and the timing views under the top's Liberty are those of the rebuild.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - contents
-   * - GDS
-     - full layout of the block, with the partitions' layouts merged in
-   * - netlist
-     - Verilog netlist of the top with the partitions as instances, and each partition's own netlist, with
-       the scan chains
-   * - SPEF
-     - extracted parasitics of each level's netlist
-   * - SDC
-     - constraints for the functional and shift modes (constraints/aec_top.sdc)
+     - loaded by
+     - result
+   * - ``aec_top.v``
+     - OpenSTA
+     - 244,316 cells linked, 33 SRAMs, 4 ``aec_lane`` and 1 ``aec_shared``
+   * - ``aec_top_flat.v``
+     - Yosys
+     - not written (fails): Yosys stops on the shared partition's netlist, where the hold mend gave five
+       cells the names of nets (``hold_mend11726`` and four more)
+   * - ``aec_top_slow.lib``, ``aec_top_fast.lib``
+     - OpenSTA
+     - 263 signal pins and ``VDD``, ``VSS``, matching the netlist. Each view has 141 setup and 139 hold
+       checks, 120 clock-to-output arcs and 4 combinational arcs
+   * - ``aec_top.lef``
+     - OpenROAD
+     - 481.572 x 321.570 um, as the GDS, 263 signal pins matching the netlist, ``VDD`` and ``VSS``
+   * - partitions' Liberty and LEF views
+     - OpenSTA, OpenROAD
+     - 355 pins (``aec_lane``) and 454 pins (``aec_shared``) matching the netlist in all five views each
+   * - ``aec_top_SS.spef``, ``_FF``, ``_TT``
+     - OpenSTA
+     - the top's nets read with no warning. The shared partition's SPEF gives 68 warnings on the mended
+       cells, which leave 10 loaded drivers inside ``u_shared`` without full parasitics (fails)
+   * - ``aec_top_func.sdc``, ``aec_top_shift.sdc``
+     - OpenSTA
+     - no warning, ``clk`` at 889 and 5000 ps, ``reg_clk`` at 4000 and 5000 ps, ``test_mode`` and
+       ``scan_en`` at 0 and 1
+   * - ``aec_top.gds``
+     - KLayout
+     - top cell ``aec_top``, 283 cells, 4 ``aec_lane`` and 1 ``aec_shared`` with layout, 33 SRAMs placed as
+       in the netlist. The three SRAM masters have no layout (fails)
 
-The top's own LEF and Liberty views are not written yet, so until they are the SoC reads the block's pins
-from the GDS or the pin table above and times it flat. The partitions' LEF and Liberty views (slow, typical
-and fast) are handed off with their levels. ``make handoff-reports`` writes the tables that go with the views:
-the pin table, the partitions' port budgets beside flat timing, the clock insertion and taps at SS and FF,
-the scan chains with their STIL file, and the worst flat setup and hold paths of both modes with the hold
-paths between levels on their own. The H-tree script with its tap-arrival report and the partition
-abstracts go with them.
+The SRAMs are placed as the netlist has them, but none has layout, in the block's GDS or in either
+partition's. The kit's SRAMs have a LEF and a Liberty view only, and the flow lets their cells through empty
+(``GDS_ALLOW_EMPTY``). The SoC must merge the real memories' layouts at these cells, and the check fails on
+them until the package holds them.
+
+=====================  =======  ===  ==========
+SRAM                   netlist  GDS  layout
+=====================  =======  ===  ==========
+``fakeram_256x128``    28       28   none
+``fakeram7_128x64``    4        4    none
+``fakeram7_256x32``    1        1    none
+=====================  =======  ===  ==========
+
+The two views of the shared partition fail until it is rebuilt with the corrected hold mend (see the open
+items). The whole run took 4 min 36 s at two threads, of which the top's LEF and both Liberty views took 43 s
+when that step was run alone.
 
 Open items
 ==========

@@ -131,7 +131,7 @@ Other targets:
 | `make eco-aec_top` | the top's routed ECO steps (TOP_ECO_STEPS in flow/top.mk), which `final-aec_top` runs (runs/top_eco.rst, runs/top_rebuild.rst) |
 | `make global-route-aec_top`, `final-aec_top` | the top through routing and GDS |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level, the own checks, the top's IR run and the scan shift simulation |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level under build/handoff |
+| `make handoff`, `make check-views`, `make test-handoff-views` | each level's views under build/handoff: the partitions' GDS, LEF, Liberty, netlist, SPEF and SDC, and the block's merged GDS, hierarchical and flat netlists, SPEF at SS, FF and TT, one SDC a mode, and its own LEF and Liberty at SS and FF; every view loaded once (OpenSTA, OpenROAD, KLayout) into build/handoff/check/views.rst, which fails today on the SRAMs' missing layout and the shared partition's mended cells (integration notes, Hand-off views); and the check's bad inputs |
 | `make checks`, `make test-checks` | own checks on the final databases, and their bad inputs |
 | `make scan-shift-NAME`, `make test-scan-shift` | scan shift simulation, and its bad inputs |
 | `make handoff-reports`, `make test-handoff-reports` | the top's pins by edge and layer (`make report-pins`), port budgets beside flat timing, clock insertion and taps at SS and FF, the scan chains with their shift protocol and a STIL file, each level's leakage and idle power at TT with the frame average (`make report-power`), and the ten worst flat setup and hold paths of both modes with hold across levels (`make report-flat`), under build/handoff/reports; and their bad inputs |
