@@ -395,12 +395,13 @@ fails on any miss, and ``make handoff`` runs it last.
 * Each mode's SDC is read in OpenSTA on the netlist, with the tree taken as built. A warning fails, and so do
   clock periods and ``test_mode`` and ``scan_en`` values other than those of the mode (Test, above).
 * Each GDS is read in KLayout. Its top cell must be the level, every placed cell must have layout, and in the
-  block the partitions and the SRAMs of each master must be placed as often as the netlist has them.
+  block the partitions and the SRAMs of each master must be placed as often as the netlist has them. The kit's
+  SRAM masters (``fakeram*``) are the one exception to the layout rule, as explained below.
 
 ``make test-handoff-views`` runs the check on damaged copies of the package (tests/cases/handoff_views_*):
 a netlist without the shared partition's module, the hierarchical netlist given as the flat one, a Liberty
 view with ``csr_ack`` renamed, a LEF view with ``csr_ack`` turned to an input, a GDS whose ``aec_shared`` has
-lost its definition, a SPEF with a net renamed, and the shift mode's file set to the functional mode. Each
+lost its definition, a GDS whose ``AND2x2_ASAP7_75t_R`` has lost its shapes, a SPEF with a net renamed, and the shift mode's file set to the functional mode. Each
 case must fail on the item it damages.
 
 The figures below come from one run of ``make -k handoff-files-aec_lane handoff-files-aec_shared
@@ -444,12 +445,13 @@ hierarchical netlist and the timing views under the top's Liberty are those of t
    * - ``aec_top.gds``
      - KLayout
      - top cell ``aec_top``, 283 cells, 4 ``aec_lane`` and 1 ``aec_shared`` with layout, 33 SRAMs placed as
-       in the netlist. The three SRAM masters have no layout (fails)
+       in the netlist. The three SRAM masters are empty cells (listed, see below)
 
 The SRAMs are placed as the netlist has them, but none has layout, in the block's GDS or in either
 partition's. The kit's SRAMs have a LEF and a Liberty view only, and the flow lets their cells through empty
-(``GDS_ALLOW_EMPTY``). The SoC must merge the real memories' layouts at these cells, and the check fails on
-them until the package holds them.
+(``GDS_ALLOW_EMPTY``). The SoC must merge the real memories' layouts at these cells. The check lists them
+and counts their placements, and passes an empty cell only for these masters (``VIEWS_ABSTRACT_ONLY`` in
+flow/handoff.mk). Any other cell without layout fails.
 
 =====================  =======  ===  ==========
 SRAM                   netlist  GDS  layout

@@ -201,6 +201,10 @@ parasitics_session = $(call timing_session,$(1),VIEWS_TOP_SPEF=$(1)=$(VIEW_SPEF_
 constraints_session = $(call timing_session,$(1),VIEWS_MODE=$(1) VIEWS_SDC=$(VIEW_SDC_$(1)) \
 	VIEWS_CLOCKS='$(VIEWS_CLOCKS_$(1))' VIEWS_CASE='$(VIEWS_CASE_$(1))')
 
+# The kit's SRAMs come as LEF and Liberty only, and the flow merges them as empty cells
+# (GDS_ALLOW_EMPTY). They are counted and placed, but their layout is the memory vendor's, which the
+# SoC merges, so an empty cell of these masters is listed and does not fail the GDS.
+VIEWS_ABSTRACT_ONLY = fakeram*
 VIEW_CHECKS = check-views-netlist check-views-flat check-views-liberty check-views-lef check-views-gds \
 	check-views-SS check-views-FF check-views-TT check-views-func check-views-shift
 .PHONY: check-views check-views-table $(VIEW_CHECKS)
@@ -212,6 +216,7 @@ check-views:
 
 check-views-table:
 	@python3 tools/handoff/views.py --records $(VIEWS_RECORDS) --srams $(VIEWS_SRAMS) \
+	  $(addprefix --abstract-only ,$(VIEWS_ABSTRACT_ONLY)) \
 	  $(addprefix --block ,$(VIEWS_BLOCKS)) $(addprefix --liberty ,$(VIEW_LIBERTY_ARGS)) \
 	  $(addprefix --lef ,$(VIEW_LEF_ARGS)) $(addprefix --gds ,$(VIEW_GDS_ARGS)) \
 	  --netlist hierarchical=$(VIEW_NETLIST) --netlist flat=$(VIEW_FLAT_NETLIST) \

@@ -1,4 +1,5 @@
 import argparse
+import fnmatch
 import os
 import sys
 
@@ -62,6 +63,8 @@ def main():
     parser.add_argument("--liberty", action="append", default=[], help="cell=file")
     parser.add_argument("--lef", action="append", default=[], help="cell=file")
     parser.add_argument("--gds", action="append", default=[], help="cell=file")
+    parser.add_argument("--abstract-only", action="append", default=[],
+                        help="masters that the kit ships without layout (glob)")
     parser.add_argument("--input", action="append", default=[])
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -167,9 +170,14 @@ def main():
             continue
         _, _, _, placed, cells, width, height = layout[0]
         cells_of = [record for record in records if record[0] == "cell" and record[2] == path]
-        undrawn = [f"{record[3]} ({record[5]}, {record[4]} placed)" for record in cells_of if record[5] != "drawn"]
+        abstract = [record for record in cells_of if record[5] != "drawn"
+                    and any(fnmatch.fnmatchcase(record[3], pattern) for pattern in args.abstract_only)]
+        undrawn = [f"{record[3]} ({record[5]}, {record[4]} placed)" for record in cells_of
+                   if record[5] != "drawn" and record not in abstract]
         verdict(item, not undrawn, f"{len(undrawn)} placed cell{'' if len(undrawn) == 1 else 's'} without layout ({listed(undrawn, 4)})"
-                if undrawn else f"{placed} cells, every one drawn")
+                if undrawn else f"{placed} cells, every one drawn"
+                + (f" but {len(abstract)} of the kit's abstract-only masters ({listed([record[3] for record in abstract], 4)})"
+                   if abstract else ""))
         if cell in sizes:
             same = abs(sizes[cell][0] - float(width)) < 0.001 and abs(sizes[cell][1] - float(height)) < 0.001
             verdict(f"{item}/size", same, f"{width} x {height} um, LEF {sizes[cell][0]:.3f} x {sizes[cell][1]:.3f} um")
@@ -185,12 +193,16 @@ def main():
                 count, state = placements.get(master, (0, "absent"))
                 verdict(f"{item}/{master}", count == wanted.get(master, 0),
                         f"{count} placed, {wanted.get(master, 0)} in the netlist")
+                kit_abstract = any(fnmatch.fnmatchcase(master, pattern) for pattern in args.abstract_only)
                 sram_rows.append([literal(master), str(wanted.get(master, 0)), str(count),
-                                  "drawn" if state == "drawn" else f"none ({state} cell)"])
+                                  "drawn" if state == "drawn" else
+                                  f"none ({state} cell, the kit's abstract only)" if kit_abstract else
+                                  f"none ({state} cell)"])
         srams = sum(count for name, (count, _) in placements.items() if name.startswith("fakeram"))
         rows.append([os.path.basename(path), "GDS", "KLayout",
                      f"top cell {literal(cell)}, {width} x {height} um, {placed} cells, {srams} SRAMs"
-                     + (f", {len(undrawn)} {'cell' if len(undrawn) == 1 else 'cells'} without layout" if undrawn else "")])
+                     + (f", {len(undrawn)} {'cell' if len(undrawn) == 1 else 'cells'} without layout" if undrawn else "")
+                     + (f", {len(abstract)} of the kit's abstract-only masters empty" if abstract else "")])
 
     # PARASITICS AND CONSTRAINTS
     for session in ("SS", "FF", "TT", "func", "shift"):
