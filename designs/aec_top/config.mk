@@ -91,8 +91,11 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # partitions' SLVT buffer. The leaf latencies are padded and the SRAM given a branch of its own
 # afterwards, and timing is repaired once the constraints are read again with the tree in place.
 export PRE_CTS_TCL = $(PROJECT_HOME)/scripts/top/htree.tcl
+# The tree builder's clock net repair is left off. The nets between the clock port and the leaf
+# roots are the H-tree's own, sized and matched by htree.tcl and dont_touch, and since the placement
+# wire figures were raised the repair tried to buffer clk_trunk_west and stopped on RSZ-3006.
 export CTS_ARGS = -clk_nets {clk_leaf_west clk_leaf_east clk_leaf_strip reg_clk} \
-  -buf_list BUFx12f_ASAP7_75t_SL -sink_clustering_enable -repair_clock_nets
+  -buf_list BUFx12f_ASAP7_75t_SL -sink_clustering_enable
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_HOME)/scripts/top/cts_post.tcl
 export TOP_SDC = $(PROJECT_HOME)/constraints/aec_top.sdc
