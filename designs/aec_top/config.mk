@@ -77,13 +77,10 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_HOME)/scripts/top/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_HOME)/scripts/top/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_HOME)/scripts/top/place_repair.tcl
 export PLACE_DENSITY = 0.60
-# Global placement runs without its routability mode. Its 12 to 20 rounds never reached their
-# congestion target here (1.07 against the partitions' pin zones, which the few top cells cannot
-# relieve), and each ends where the strip's region finishes and the main region then diverges. The
-# placer reverts that divergence to a snapshot in most runs, but on the rebuilt views it missed it and
-# stopped on GPL-0305 after 5,840 iterations. Without the mode the region finished at iteration 306
-# and the revert came 14 iterations later.
-export GPL_ROUTABILITY_DRIVEN = 0
+# The placer's routability mode stays on. Without it the vertical channels' mouths above the strip
+# packed to 44% against 29%, and the route left 11 markers at the shared partition's lower corners.
+# Each of its runs ends in a divergence once the strip's region finishes, which the placer reverts to
+# a snapshot; one run on earlier views missed it and stopped on GPL-0305 (runs/top_trial_2.rst).
 
 # CLOCK TREE AND REPAIR
 # The H-tree to the partitions' clock pins is built by our own script before the tree builder, which
