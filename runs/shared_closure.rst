@@ -95,10 +95,54 @@ The lane: ``SIGNOFF PASS aec_lane: 28 passed`` with ``--record``, setup +2.3 ps,
 21,682 um2 against its goal of 21,682 um2; own checks on its final database read 2.21% hold buffers, 10.5%
 SLVT and 54.0% utilization.
 
+Rebuild with the corrected mend
+===============================
+
+Both partitions' ECO steps ran again from their routed databases on the corrected mend (scripts of
+9d9f3d8), the lane at 7 threads and the shared partition at 8, side by side, ``make signoff-<level>
+SIGNOFF_ARGS=--record``. The lane came out exactly as before: ``SIGNOFF PASS aec_lane: 28 passed``,
+setup +1.7 ps in its own session and +2.3 ps at sign-off, hold +8.6 ps. The shared partition's steps,
+each read on its own extraction:
+
+==============================  ==========================  ==========================
+step                            before its reroute          after it
+==============================  ==========================  ==========================
+1, design                       -70.0 ps, 213 slew pins     \-
+2, setup (buffering allowed)    \-                          -0.5 ps, 1 endpoint; FF hold +2.9 ps
+3, all (slew, sizing, hold)     -0.5 ps; FF hold +2.8 ps    -1.0 ps, 1 endpoint; FF hold -2.3 ps
+==============================  ==========================  ==========================
+
+The mend found three endpoints under 5 ps in each step (``avg_data_q[0]``, ``avg_data_q[24]`` or ``[26]``,
+``refin_data_q[11]``) and gave none a cell, since each had 43 to 50 ps of setup, under the 55 ps that one
+cell costs. Sign-off, with ``--record``::
+
+    SIGNOFF FAIL aec_shared (not signed off): 19 passed; failed: gatesim, equiv, rtl, structure, crossings,
+    power, ir, parasitics; open: slack
+
+Each of the eight failed groups failed on one item only, its pending row, since nothing failed under it any
+more (``nothing fails under the pending row aec_shared:gatesim: remove the row``). Those rows are removed.
+Slack is the one open group:
+
+.. code-block:: text
+
+    fail setup/func/SS: -0.000583 ns, avg_data[6] to avg_data_q[6]$_DFF_P_/D; 1 of 12151 endpoints miss
+    fail hold/func/FF: -0.002931 ns, step_data[14] to step_data_q[14]$_DFF_P_/D; 1 of 12151 endpoints miss
+    fail hold/shift/FF: -0.002931 ns, step_data[14] to step_data_q[14]$_DFF_P_/D; 1 of 12151 endpoints miss
+
+Both misses are input ports' first registers, which no step touched. The third step read the hold at
+``step_data[14]`` above the mend's threshold and its reroute took it to -2.3 ps in its own reading (-2.9 ps at
+sign-off). Every step routes every signal net again from its guides, so the ports' wires move by a few
+picoseconds in each, and a step can leave what it repaired and lose what it did not touch. The next step is to
+route only the nets a step changes in the last step, over the kept wiring, which the lane's first ECO could not
+do (68 markers at pin access) but which the top's ECO does.
+
+The record holds setup -0.6 ps, hold -2.9 ps, cell area 7,937.0 um2 and 77.8 mW; the picture
+runs/aec_shared_routed.png is of this build.
+
 Not done
 ========
 
 - The shared partition's first detailed route was killed for memory (the top trial's route ran beside it) and
   ran again from its global route.
-- No top has been built on these partitions.
-- The shared partition's rebuild with the corrected mend did not run in this session.
+- A top on these partitions was started in this session (runs/top_trial_2.rst).
+- Sign-off was not run again with the eight rows removed, so the recorded verdict line is the FAIL above.

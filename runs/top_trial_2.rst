@@ -1,0 +1,69 @@
+================================================
+Second top trial: placement, tree and the ECO
+================================================
+
+The top was built again in a build folder of its own, at 8 threads, on the partition views of the build
+before this session's partition rebuild (the lane's views are unchanged by that rebuild; the shared
+partition's are those of its failed sign-off in runs/shared_closure.rst). It was the first run of the
+committed wire figures of runs/top_wire_rc.rst through placement, and of the ECO's design step with its
+wire cut. Two stages stopped on the way, and both are fixed in the flow.
+
+Global placement stopped on GPL-0305
+====================================
+
+The placer ran 20 rounds of its routability mode, which never reached the target (weighted congestion 1.069
+against the partitions' pin zones), then its second timing-driven round at overflow 0.193. Three iterations
+later the strip's region (``strip_logic``) finished at 0.097, and within 40 iterations the main region
+diverged: HPWL rose 137% in ten iterations and overflow went back up to 0.99. The placer did not revert, and
+stopped after 5,840 iterations::
+
+    [INFO GPL-1016] Region 'strip_logic' placement finished at iteration 1790
+         1830 |   0.6917 |  1.072678e+06 | +137.65% |  8.14e-06 |
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+The landed top's placement shows the same sequence, region finished at iteration 1169 and divergence 31
+iterations later, where the placer caught it and reverted to the snapshot at overflow 0.159 (GPL-0998). The
+divergence follows the region's end in every run read here, and the mode's rounds only move that point
+later. Two scratch runs from the same floorplan, each to the end of global placement:
+
+============================================  ==============  ==========================  ========
+run                                           region ends at  end                         time
+============================================  ==============  ==========================  ========
+as committed (routability mode on)            1790            GPL-0305, no result         13.5 min
+later second timing round (overflow 0.35)     1790            reverted at overflow 0.155  6.5 min
+routability mode off                          306             reverted at overflow 0.170  3.9 min
+============================================  ==============  ==========================  ========
+
+Fix: ``GPL_ROUTABILITY_DRIVEN = 0`` in the top's settings. The top's own cells are 2% of its core, and the
+congestion the mode chased lies at the partitions' pin zones, which they cannot relieve. Global route of
+this trial then ended with no overflow (below).
+
+The tree builder stopped on RSZ-3006
+====================================
+
+``clock_tree_synthesis -repair_clock_nets`` repairs the nets between the clock port and the roots that it is
+given, which at the top are the H-tree's own arms and trunks, dont_touch since scripts/top/htree.tcl sizes
+and matches them::
+
+    [WARNING ODB-1202] InsertBufferBeforeLoads: Target net 'clk_trunk_west' is dont_touch. Cannot insert a buffer.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net clk_trunk_west
+
+The same trunk passed in every earlier run. The repair's length limit follows the wire figures, which
+runs/top_wire_rc.rst raised to 36 ohm/um and 0.200 fF/um. Fix: the flag is dropped from ``CTS_ARGS``. The
+trial ran on with the flag dropped on make's command line.
+
+Global route
+============
+
+No overflow on any layer (10.96% of the resources used). The taps spread by 4.7 ps at SS on the global
+routes, before the route's own match. Setup on the global routes with the top's layer figures:
+
+.. code-block:: text
+
+    worst slack max -100.4
+    tns max -17021.2
+
+The worst paths are the ones of the last builds: a lane's error output to the strip's ``u_errsum`` registers
+through a BUFx2 that drives 63.5 fF (about 300 um down the channel east of the shared partition, 240 ps of
+wire), and the egress entries from ``u_errsum`` (-71.5 ps), where the launch register's clock arrives 58.7 ps
+after the capture register's.
