@@ -136,6 +136,10 @@ picoseconds in each, and a step can leave what it repaired and lose what it did 
 route only the nets a step changes in the last step, over the kept wiring, which the lane's first ECO could not
 do (68 markers at pin access) but which the top's ECO does.
 
+Sign-off run again with those rows removed (no record, a folder of its own)::
+
+    SIGNOFF OPEN aec_shared (not signed off): 28 passed; open: slack
+
 The record holds setup -0.6 ps, hold -2.9 ps, cell area 7,937.0 um2 and 77.8 mW; the picture
 runs/aec_shared_routed.png is of this build.
 
@@ -145,4 +149,3 @@ Not done
 - The shared partition's first detailed route was killed for memory (the top trial's route ran beside it) and
   ran again from its global route.
 - A top on these partitions was started in this session (runs/top_trial_2.rst).
-- Sign-off was not run again with the eight rows removed, so the recorded verdict line is the FAIL above.

@@ -34,9 +34,13 @@ later second timing round (overflow 0.35)     1790            reverted at overfl
 routability mode off                          306             reverted at overflow 0.170  3.9 min
 ============================================  ==============  ==========================  ========
 
-Fix: ``GPL_ROUTABILITY_DRIVEN = 0`` in the top's settings. The top's own cells are 2% of its core, and the
-congestion the mode chased lies at the partitions' pin zones, which they cannot relieve. Global route of
-this trial then ended with no overflow (below).
+The trial went on with ``GPL_ROUTABILITY_DRIVEN = 0``, since the top's own cells are 2% of its core and the
+congestion that the mode chased lies at the partitions' pin zones. Global route then ended with no overflow
+(below), but the detailed route did not (Detailed route). The mode is on again in the top's settings, and the
+divergence after the region's end stays a hazard of every run: a third scratch run, without the mode and
+with soft blockages over the two channel mouths, diverged after the region finished at iteration 297 and was
+stopped at iteration 3,210 with overflow at 0.75. The rebuilt top's placement, with the mode on, finished its
+region at iteration 1,239 and was reverted at overflow 0.162.
 
 The tree builder stopped on RSZ-3006
 ====================================
@@ -67,3 +71,24 @@ The worst paths are the ones of the last builds: a lane's error output to the st
 through a BUFx2 that drives 63.5 fF (about 300 um down the channel east of the shared partition, 240 ps of
 wire), and the egress entries from ``u_errsum`` (-71.5 ps), where the launch register's clock arrives 58.7 ps
 after the capture register's.
+
+Detailed route
+==============
+
+The route stopped at its 20th round with 11 markers, 10 of them at the shared partition's south-east corner
+(325.26, 37.1 um) and one at its west edge (156.2, 46.2 um): shorts and spacing between signal wires and the
+partition's obstruction on M2 to M5. It took 59.7 min and 13.5 GB. The earlier trial, with the mode on, had
+none after 7 rounds. Cell density in global placement, read from the databases:
+
+================================================  =======  ========
+window (um)                                       mode on  mode off
+================================================  =======  ========
+east channel mouth, x 325.3 to 337.2, y 37 to 50  0.29     0.43
+east channel, y 50 to 63                          0.35     0.40
+west channel mouth, x 144.3 to 156.2, y 44 to 57  0.29     0.36
+west channel, y 57 to 70                          0.31     0.42
+strip's east end, x 315 to 325.3, y 25 to 37      0.55     0.59
+================================================  =======  ========
+
+Without the mode the channels, which carry every net between a lane and the strip, took a third more cells,
+and the router could not finish where they turn around the shared partition's corners.
