@@ -140,6 +140,9 @@ Sign-off run again with those rows removed (no record, a folder of its own)::
 
     SIGNOFF OPEN aec_shared (not signed off): 28 passed; open: slack
 
+Own checks on this build (``make check-hold-buffers-aec_shared check-slvt-share-aec_shared
+check-utilization-aec_shared``): 1.11% hold buffers (88.1 of 7,937.0 um2), 17.5% SLVT, 53.6% utilization.
+
 The record holds setup -0.6 ps, hold -2.9 ps, cell area 7,937.0 um2 and 77.8 mW; the picture
 runs/aec_shared_routed.png is of this build.
 

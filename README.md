@@ -11,15 +11,15 @@ one shared partition and four copies of a mic-pair lane, 33 SRAMs in all.
 
 The design is described in doc/ (pennyroyal-aec design specification, interface specification, integration
 notes and the design review table). It is **not signed off**. Every level has been through the whole flow, and
-the RTL is frozen. The partitions were rebuilt from their tree step on the committed scripts (runs/shared_closure.rst):
-the lane passes sign-off again, and the shared partition fails it on a fault of the new hold mend (cells and
-nets named alike), since corrected but not yet run. The top was last built on the partitions before that
-rebuild (runs/top_rebuild.rst): it fails on 6 router markers at the strip's corner (3 shorts, which LVS and DRC
-read too) and is open on setup (-11.8 ps), hold (-3.8 ps), slew (173 pins), tap spread and levels. A trial top
-on the same partitions with the committed grid routed with no marker, and the ECO's tap trim and constraint
-order were measured there (runs/top_trial.rst); no top has yet been built on the rebuilt partitions. Figures
-in the table name the run that made them. The top's picture and figures are those of runs/top_rebuild.rst
-(scripts of ae20d39), and the partitions' those of runs/shared_closure.rst.
+the RTL is frozen. The partitions were rebuilt on the corrected hold mend (runs/shared_closure.rst): the lane
+passes sign-off, and the shared partition is open on slack alone (setup -0.6 ps and hold -2.9 ps at two input
+ports' first registers, 28 groups pass). The top was last built on the partitions before that rebuild
+(runs/top_rebuild.rst): it fails on 6 router markers at the strip's corner (3 shorts, which LVS and DRC read
+too) and is open on setup (-11.8 ps), hold (-3.8 ps), slew (173 pins), tap spread and levels. A top on the
+rebuilt partitions stopped at global route with overflow on M5 and M7, and a second trial showed the ECO's tap
+trim meeting the spread while its wire cut made setup worse (runs/top_trial_2.rst). Figures in the table name
+the run that made them. The top's picture and figures are those of runs/top_rebuild.rst (scripts of ae20d39),
+and the partitions' those of runs/shared_closure.rst.
 
 Each level runs at a pinned thread count (`CORES_aec_lane` 7, `CORES_aec_shared` 8, `CORES_aec_top` 8 in the
 Makefile), since a flow run repeats exactly only at one count; the two partitions are built side by side.
@@ -47,7 +47,7 @@ Makefile), since a flow run repeats exactly only at one count; the two partition
 | partition tree latency | 280 ps within 15 ps | routed means 272.6 ps (lane), 291.1 ps (shared) | runs/partition_rebuild.rst, reports/6_final_insertion.rpt |
 | clock insertion, flat, derated | 595 ps | 526.4 ps on the final netlists and parasitics | runs/top_rebuild.rst, `make checks` |
 | skew, flat | 100 ps | 85.6 ps (a lane SRAM at 440.8 ps to a lane register at 526.4 ps) | runs/top_rebuild.rst, `make checks` |
-| hold-buffer area | under 10% of cell area | 2.21% lane, 1.12% shared, 1.39% top | runs/shared_closure.rst, runs/top_rebuild.rst, `make checks` |
+| hold-buffer area | under 10% of cell area | 2.21% lane, 1.11% shared, 1.39% top | runs/shared_closure.rst, runs/top_rebuild.rst, `make checks` |
 | SLVT share | 25% of cells | 10.5% lane, 17.5% shared, 6.5% top | runs/shared_closure.rst, runs/top_rebuild.rst, `make checks` |
 | utilization after routing | plan 54% lane, 52% shared, within 3 points | 54.0% lane, 53.6% shared | runs/shared_closure.rst, `make check-utilization` |
 | flat timing, final netlists and parasitics | setup and hold met | setup -7.9 ps at SS inside the shared partition; hold -4.0 ps at FF in the shift mode at u_ingress.beat_valid; cross-partition hold +12.6 ps | runs/top_rebuild.rst, `make checks` |
@@ -57,7 +57,7 @@ Makefile), since a flow run repeats exactly only at one count; the two partition
 | top routed | no DRC, timing met | 6 router markers (3 M4 shorts) at the shared partition's east edge after the routed ECO, setup -11.8 ps at SS (6 endpoints, TNS -43.9 ps) | runs/top_rebuild.rst |
 | aec_lane routed and repaired | no DRC, timing met | 0 DRC, setup +2.3 ps at SS, hold +8.6 ps, no slew miss (142.128 x 152.55 um) | runs/shared_closure.rst, `make signoff-aec_lane` |
 | sign-off, aec_lane | SIGNOFF PASS | **SIGNOFF PASS** (28 passed, die area goal met) at the final outline, recorded | runs/signoff.csv, runs/shared_closure.rst |
-| sign-off, aec_shared | SIGNOFF PASS | FAIL: 19 groups pass; gatesim, equiv, rtl, structure, crossings, power, ir and parasitics fail on the hold mend's cells and nets named alike; slack open (setup -10.3 ps at SS at the mended scan input, hold -1.9 ps at FF) | runs/signoff.csv, runs/shared_closure.rst |
+| sign-off, aec_shared | SIGNOFF PASS | OPEN: 28 groups pass; slack open at setup -0.6 ps at SS (avg_data[6] to its register) and hold -2.9 ps at FF (step_data[14] to its register), 1 of 12,151 endpoints each; recorded with --record as FAIL on eight pending rows that nothing failed under any more, then OPEN once they were removed | runs/signoff.csv, runs/shared_closure.rst |
 | sign-off, aec_top | SIGNOFF PASS | FAIL on routing, drc and lvs (the 6 markers and their 3 shorts); open on slack (setup -11.8 ps at SS, hold -3.8 ps at FF), electrical (173 slew pins) and levels; ir passes (1.14% VDD, 1.03% VSS), as do clocks, macros, crossings and structure | runs/signoff.csv, runs/top_rebuild.rst |
 
 Figures come from the runs that the last column names, on the commit that added them; the own checks' clock
@@ -88,18 +88,19 @@ Closed:
 
 Open (each with its figure in signoff/pending):
 
-* The shared partition's rebuild fails sign-off: the routed ECO's hold mend named five cells and their nets
-  alike, which breaks the netlist and the extraction, and its two cells at one scan input left setup at -10.3 ps;
-  hold misses by 1.9 ps at FF at an input register. The mend is corrected and the partition not yet rebuilt
-  with it (runs/shared_closure.rst). Its reset input and input chains, the ECO's constraint order and the hold
-  mend otherwise met their causes: rst_n's path and the input chains no longer appear among the misses.
-* The top has not been built on the rebuilt partitions. The landed top (runs/top_rebuild.rst) fails on 6 router
-  markers at the strip's corner and is open on setup (-11.8 ps), hold (-3.8 ps), slew (173 pins), tap spread
-  (24.3 ps) and its own vectorless IR run (15.40 mV on VDD against 14.0 mV). The causes are found and the fixes
-  committed: the strip's corner strap pair (a trial routed with no marker), the ECO's constraint order (hold),
-  the tap trim (16.0 to 4.5 ps in the trial) and the top's wire figures for placement and global route
-  (runs/top_wire_rc.rst). The ECO's design step still makes setup worse on long nets: its latest form, which
-  cuts nets longer than 120 um, has not finished a run (runs/top_trial.rst).
+* The shared partition is open on slack: setup -0.6 ps and hold -2.9 ps at two input ports' first registers,
+  which its last ECO step did not touch. Every ECO step routes every signal net again, clock nets included, so
+  the ports' timing against their reference registers moves by a few picoseconds in each step. A step that
+  keeps the clock nets' wiring is the next trial (runs/shared_closure.rst).
+* The top has not been built through on the rebuilt partitions. The landed top (runs/top_rebuild.rst) fails on
+  6 router markers at the strip's corner and is open on setup (-11.8 ps), hold (-3.8 ps), slew (173 pins), tap
+  spread (24.3 ps) and its own vectorless IR run (15.40 mV on VDD against 14.0 mV). The top on the rebuilt
+  partitions stopped at global route (648 overflow on M5 and M7 over the shared partition). Without the placer's
+  routability mode a trial routed globally but left 11 markers at the shared partition's corners, where the
+  channels' mouths packed to 44%. On that trial the ECO's tap trim brought the taps within 10.6 ps, while its
+  wire cut took setup from -108.5 to -280.6 ps, since the routed nets between its buffers detour to about 2.5
+  times their length (runs/top_trial_2.rst). Cross-die nets in the channels are the open cause of the top's
+  setup, slew and routing misses.
 * The model's ERLE-rise check misses (4.2 dB against 5 dB in 40 frames). The target asks for a faster rate than
   NLMS with 32 weights a bin reaches at any step (floating-point NLMS gains 3.7 dB on the same scene), and neither
   the 0.5 step limit, the normaliser nor the deviation filter's share brings it to 5 dB (runs/model_erle_rise.rst).
@@ -131,7 +132,7 @@ Other targets:
 | `make eco-aec_top` | the top's routed ECO steps (TOP_ECO_STEPS in flow/top.mk), which `final-aec_top` runs (runs/top_eco.rst, runs/top_rebuild.rst) |
 | `make global-route-aec_top`, `final-aec_top` | the top through routing and GDS |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level, the own checks, the top's IR run and the scan shift simulation |
-| `make handoff`, `make check-views`, `make test-handoff-views` | each level's views under build/handoff: the partitions' GDS, LEF, Liberty, netlist, SPEF and SDC, and the block's merged GDS, hierarchical and flat netlists, SPEF at SS, FF and TT, one SDC a mode, and its own LEF and Liberty at SS and FF; every view loaded once (OpenSTA, OpenROAD, KLayout) into build/handoff/check/views.rst, which fails today on the SRAMs' missing layout and the shared partition's mended cells (integration notes, Hand-off views); and the check's bad inputs |
+| `make handoff`, `make check-views`, `make test-handoff-views` | each level's views under build/handoff: the partitions' GDS, LEF, Liberty, netlist, SPEF and SDC, and the block's merged GDS, hierarchical and flat netlists, SPEF at SS, FF and TT, one SDC a mode, and its own LEF and Liberty at SS and FF; every view loaded once (OpenSTA, OpenROAD, KLayout) into build/handoff/check/views.rst, with the kit's abstract-only SRAMs listed as empty cells (integration notes, Hand-off views); and the check's bad inputs |
 | `make checks`, `make test-checks` | own checks on the final databases, and their bad inputs |
 | `make scan-shift-NAME`, `make test-scan-shift` | scan shift simulation, and its bad inputs |
 | `make handoff-reports`, `make test-handoff-reports` | the top's pins by edge and layer (`make report-pins`), port budgets beside flat timing, clock insertion and taps at SS and FF, the scan chains with their shift protocol and a STIL file, each level's leakage and idle power at TT with the frame average (`make report-power`), and the ten worst flat setup and hold paths of both modes with hold across levels (`make report-flat`), under build/handoff/reports; and their bad inputs |
