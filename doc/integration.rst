@@ -11,10 +11,10 @@ With ``m_axis_tready`` held high, a frame's residuals are complete within 4,200 
 of its last input beat, far inside the 8 ms frame. The testbench's workload run measures 4,145 cycles
 (runs/signoff.csv). Between frames the block's partitions are clock-gated.
 
-The block is not signed off. The layout figures in these notes are those of the last landed build, the top
-on the final partitions and outlines (runs/top_rebuild.rst), and the items still open are listed at the end.
-A change to the shared partition's input chains (runs/shared_input_chains.rst) is committed but has not yet
-been through a landed build, so the next build can move these figures.
+The block is not signed off. The top's layout figures in these notes are those of the last landed top, built
+on the partitions before their last rebuild (runs/top_rebuild.rst), and the partitions' are those of that
+rebuild (runs/shared_closure.rst). The items still open are listed at the end. The next top build can move
+these figures.
 
 Pins
 ====
@@ -405,11 +405,12 @@ lost its definition, a GDS whose ``AND2x2_ASAP7_75t_R`` has lost its shapes, a S
 case must fail on the item it damages.
 
 The figures below come from one run of ``make -k handoff-files-aec_lane handoff-files-aec_shared
-handoff-files-aec_top check-views`` with the scripts of this commit, on the top of runs/top_rebuild.rst
-(its final database and sign-off's extraction) and on the partitions as rebuilt in runs/shared_closure.rst.
-No layout was built for it. The top was laid out on the partitions before that rebuild, so this package is not
-one release: the block's GDS holds the older partition layouts, while the partitions' own views, the
-hierarchical netlist and the timing views under the top's Liberty are those of the rebuild.
+handoff-files-aec_top check-views`` at commit a7ea504, on the top of runs/top_rebuild.rst (its final database
+and sign-off's extraction) and on the partitions as rebuilt on the corrected hold mend (runs/shared_closure.rst).
+The check passed every item. No layout was built for it, and the package is not one release: the top was laid
+out on the partitions before their rebuild, so the block's GDS holds the older partition layouts, while the
+partitions' own views, the netlists and the timing views under the top's Liberty are those of the rebuild. The
+check compares each view with the netlist, not one build's layout with another's.
 
 .. list-table::
    :header-rows: 1
@@ -419,11 +420,10 @@ hierarchical netlist and the timing views under the top's Liberty are those of t
      - result
    * - ``aec_top.v``
      - OpenSTA
-     - 244,316 cells linked, 33 SRAMs, 4 ``aec_lane`` and 1 ``aec_shared``
+     - 244,296 cells linked, 33 SRAMs, 4 ``aec_lane`` and 1 ``aec_shared``
    * - ``aec_top_flat.v``
-     - Yosys
-     - not written (fails): Yosys stops on the shared partition's netlist, where the hold mend gave five
-       cells the names of nets (``hold_mend11726`` and four more)
+     - Yosys, OpenSTA
+     - 244,296 cells linked, 33 SRAMs, as the hierarchical netlist
    * - ``aec_top_slow.lib``, ``aec_top_fast.lib``
      - OpenSTA
      - 263 signal pins and ``VDD``, ``VSS``, matching the netlist. Each view has 141 setup and 139 hold
@@ -436,8 +436,7 @@ hierarchical netlist and the timing views under the top's Liberty are those of t
      - 355 pins (``aec_lane``) and 454 pins (``aec_shared``) matching the netlist in all five views each
    * - ``aec_top_SS.spef``, ``_FF``, ``_TT``
      - OpenSTA
-     - the top's nets read with no warning. The shared partition's SPEF gives 68 warnings on the mended
-       cells, which leave 10 loaded drivers inside ``u_shared`` without full parasitics (fails)
+     - no warning, and no loaded driver without parasitics, the partitions' SPEF under every copy
    * - ``aec_top_func.sdc``, ``aec_top_shift.sdc``
      - OpenSTA
      - no warning, ``clk`` at 889 and 5000 ps, ``reg_clk`` at 4000 and 5000 ps, ``test_mode`` and
@@ -461,9 +460,7 @@ SRAM                   netlist  GDS  layout
 ``fakeram7_256x32``    1        1    none
 =====================  =======  ===  ==========
 
-The two views of the shared partition fail until it is rebuilt with the corrected hold mend (see the open
-items). The whole run took 4 min 36 s at two threads, of which the top's LEF and both Liberty views took 43 s
-when that step was run alone.
+The whole run took about 8 minutes at two threads beside two layout runs.
 
 Open items
 ==========
@@ -478,12 +475,8 @@ beside it holds its figure.
      - figure
      - record
    * - ``aec_shared:slack``
-     - setup -10.3 ps at SS, ``scan_in[3]`` to ``weight_word[0][43]/SI`` through the hold mend's two cells;
-       hold -1.9 ps at FF, ``step_data[20]`` to its register
-     - runs/shared_closure.rst
-   * - ``aec_shared`` gatesim, equiv, rtl, structure, crossings, power, ir, parasitics
-     - the hold mend named five cells and their nets alike, which breaks the netlist and the extraction;
-       corrected in the flow, not yet rebuilt
+     - setup -0.6 ps at SS, ``avg_data[6]`` to its register; hold -2.9 ps at FF, ``step_data[14]`` to its
+       register, in both modes
      - runs/shared_closure.rst
    * - ``aec_top:slack``
      - setup -11.8 ps at SS on 6 of 8,277 endpoints (TNS -43.9 ps), ``u_lane0/err_data[73]`` to
@@ -504,9 +497,9 @@ beside it holds its figure.
      - 6 M4.AUX.3 (M4 may not bend) on the wires of the 3 shorts
      - runs/top_rebuild.rst
    * - ``aec_top:levels``
-     - the landed top was signed off on the shared partition before its rebuild; the rebuilt shared
-       partition's sign-off fails; the lane's passes
-     - runs/signoff.csv, runs/shared_closure.rst
+     - the landed top was signed off on the partitions before their rebuild; the rebuilt shared
+       partition is open on slack and the lane passes; a top on the rebuilt partitions stopped at global route
+     - runs/signoff.csv, runs/shared_closure.rst, runs/top_trial_2.rst
    * - ``aec_top-ir-own``
      - 15.40 mV on VDD against 14.0 mV with the partitions loaded (VSS 13.90 mV)
      - runs/top_rebuild.rst
@@ -523,5 +516,5 @@ beside it holds its figure.
 
 For the SoC the hold miss at ``s_axis_tvalid`` is the one that reaches a port (see Port timing). The routing,
 LVS and DRC items lie inside the block at the shared partition's east edge. The top's own IR miss is read
-with the feed points given under Power. The missing top LEF and Liberty views are open as well, though they
-are not an entry of the pending list.
+with the feed points given under Power. The shared partition's two misses are at its own input registers and
+do not reach the block's ports.

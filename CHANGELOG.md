@@ -1,0 +1,33 @@
+# Changelog
+
+## Unreleased
+
+Release 1.0 is not tagged: `signoff run --release` needs every level at SIGNOFF PASS with nothing on the
+pending list, and only the lane is there. What stands at this commit, each open item with its figure and its
+cause (signoff/pending holds the rows):
+
+Signed off:
+
+- aec_lane, SIGNOFF PASS at its final outline (142.128 x 152.55 um), recorded in runs/signoff.csv: setup
+  +2.3 ps at SS, hold +8.6 ps at FF, die area at its goal of 21,682 um2 (runs/shared_closure.rst).
+
+Open:
+
+- aec_shared, SIGNOFF OPEN on slack alone: setup -0.6 ps at SS from `avg_data[6]` and hold -2.9 ps at FF
+  from `step_data[14]` to their first registers. Each routed ECO step routes every signal net again, clock
+  nets included, which moves the input ports' timing against their reference registers (runs/shared_closure.rst).
+- aec_top, FAIL on the landed build (runs/top_rebuild.rst, on the partitions before their rebuild): 6 router
+  markers at the strip's corner with 3 M4 shorts (routing, drc, lvs), setup -11.8 ps, hold -3.8 ps, 173 slew
+  pins, levels. A top on the rebuilt partitions stopped at global route on GRT-0116 (runs/top_trial_2.rst).
+- Own checks on the landed top: tap spread 24.3 ps against 20 ps, the top's vectorless IR 15.40 mV against
+  14.0 mV, flat setup -7.9 ps and flat hold -4.0 ps.
+- The model's ERLE rise, 4.2 dB against 5 dB over 40 frames, beyond the rate of NLMS with 32 weights a bin
+  (runs/model_erle_rise.rst).
+- Review row L8 has no bench run.
+
+Added since the last landing:
+
+- Hand-off views of the block: its own LEF and Liberty at SS and FF, hierarchical and flat netlists, SPEF a
+  corner, SDC a mode, and a check that loads every view once (`make check-views`, `make test-handoff-views`).
+- The top's clock tree runs without the tree builder's clock net repair, which stopped on the H-tree's
+  dont_touch trunk (RSZ-3006).
