@@ -120,7 +120,7 @@ It checks the model and its vectors, runs the four-state reset simulation, runs 
 gate check bound in (seen to fail on its two bad inputs under tests/cases/clock_gate_*), runs
 `signoff run signoff/aec_top.toml --only lock,design,bench,coverage,mutants,faults`, takes the shared partition
 through global placement with the flow gate (seen to fail on its four bad inputs under tests/cases/flow_gate/) and
-the floorplan check, and runs `signoff run --early` on every level. A clean run took 21.8 minutes on 15 cores shared with two layout runs.
+the floorplan check, and runs `signoff run --early` on every level. A clean run (commit 27262ae, empty HOME) took 22.4 minutes on 15 cores shared with two layout runs.
 
 Other targets:
 
