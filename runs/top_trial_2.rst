@@ -93,29 +93,31 @@ strip's east end, x 315 to 325.3, y 25 to 37      0.55     0.59
 Without the mode the channels, which carry every net between a lane and the strip, took a third more cells,
 and the router could not finish where they turn around the shared partition's corners.
 
-ECO design step
-===============
+ECO steps
+=========
 
-The design step ran on the routed trial with its extraction. Each row is the step's own reading:
+The design step and then the timing step ran on the routed trial, each on the step before's extraction. Each
+row is the step's own reading:
 
-==============================  ============================  ============================
-figure (SS unless named)        as routed                     after the design step
-==============================  ============================  ============================
-setup                           -108.5 ps, 457 endpoints      -280.6 ps, 542 endpoints
-                                (TNS -24.3 ns)                (TNS -32.0 ns)
-hold at FF                      -12.5 ps, 15 endpoints        -10.8 ps, 12 endpoints
-pins over slew or cap, SS / FF  251 / 131                     170 / 104
-tap spread at SS / FF           37.8 ps / 31.6 ps             10.6 ps / 31.6 ps
-router markers                  11                            8
-==============================  ============================  ============================
+==============================  ==========================  ==========================  ==========================
+figure (SS unless named)        as routed                   after the design step       after the timing step
+==============================  ==========================  ==========================  ==========================
+setup                           -108.5 ps, 457 endpoints    -280.6 ps, 542 endpoints    -106.3 ps, 37 endpoints
+setup TNS                       -24.3 ns                    -32.0 ns                    -0.75 ns
+hold at FF                      -12.5 ps, 15 endpoints      -10.8 ps, 12 endpoints      +3.4 ps
+pins over slew or cap, SS / FF  251 / 131                   170 / 104                   179 / 119
+tap spread at SS / FF           37.8 ps / 31.6 ps           10.6 ps / 31.6 ps           \-
+router markers                  11                          8                           4
+==============================  ==========================  ==========================  ==========================
 
-It changed 796 cells and 1,451 nets. The tap trim did its part: u_lane1 got two delay buffers and u_lane3 one,
-and the taps at SS came within 10.6 ps (the FF spread is not trimmed). The wire cut did not. The worst path
-after the step runs from lane 1's ``epow_data0[7]`` to ``u_csr.read_data[7]`` through four BUFx16f that the
-step added; one of them, ``wire10437`` at (327.5, 123.9) um, drives 67.9 fF to the next at (278.0, 33.5) um,
-139 um apart, and that stage takes 418.5 ps. The route of that net is about 340 um long, so the channel's
-detours, which no placement estimate sees, undo the cut. The step's buffers were placed and sized for
-Manhattan wires that the router could not give them.
+The design step changed 796 cells and 1,451 nets, the timing step 609 cells and 1,170 nets. The tap trim did
+its part: u_lane1 got two delay buffers and u_lane3 one, and the taps at SS came within 10.6 ps (the FF spread
+is not trimmed). The wire cut did not. The worst path after the design step runs from lane 1's
+``epow_data0[7]`` to ``u_csr.read_data[7]`` through four BUFx16f that the step added; one of them,
+``wire10437`` at (327.5, 123.9) um, drives 67.9 fF to the next at (278.0, 33.5) um, 139 um apart, and that
+stage takes 418.5 ps. The route of that net is about 340 um long, so the channel's detours, which no placement
+estimate sees, undo the cut. The timing step's sizing on the extraction then took the failing endpoints from
+542 to 37 and met hold, but the worst path stayed near -106 ps, and 179 pins stayed over their slew limit.
 
 Rebuilt top, global route
 =========================
@@ -135,5 +137,5 @@ on the rebuilt partitions reached detailed route with the mode on.
 Not done
 ========
 
-- The second trial's timing step and its sign-off, and the rebuilt top past global route.
+- The second trial's finish and sign-off, and the rebuilt top past global route.
 - No change to the wire cut or the channel routing was tried after the design step's result.
