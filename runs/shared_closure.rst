@@ -143,6 +143,23 @@ Sign-off run again with those rows removed (no record, a folder of its own)::
 Own checks on this build (``make check-hold-buffers-aec_shared check-slvt-share-aec_shared
 check-utilization-aec_shared``): 1.11% hold buffers (88.1 of 7,937.0 um2), 17.5% SLVT, 53.6% utilization.
 
+A fourth step was tried on a copy of the final database, with a change to scripts/eco.tcl that keeps the
+wiring of every clock net that the step did not change (407 nets of signal type CLOCK) and routes the rest
+again as before. Its own readings:
+
+==============================  ==========================  ==========================
+figure                          before its reroute          after it
+==============================  ==========================  ==========================
+setup at SS                     -0.6 ps, 1 endpoint         +7.0 ps
+hold at FF                      -2.7 ps, 1 endpoint         -0.6 ps, 1 endpoint
+slew at SS, worst pin           289.4 of 320 ps             304.7 of 320 ps
+==============================  ==========================  ==========================
+
+It met setup and left hold 0.6 ps short at one endpoint, so the signal reroute still moves the ports by
+several picoseconds once the repair has set them 10 ps clear. One run is not enough to call the change a fix,
+and it is not committed. The step took 53 min at 7 threads and 26.5 GB (its first attempt was killed for
+memory beside a CI run).
+
 The record holds setup -0.6 ps, hold -2.9 ps, cell area 7,937.0 um2 and 77.8 mW; the picture
 runs/aec_shared_routed.png is of this build.
 

@@ -90,8 +90,9 @@ Open (each with its figure in signoff/pending):
 
 * The shared partition is open on slack: setup -0.6 ps and hold -2.9 ps at two input ports' first registers,
   which its last ECO step did not touch. Every ECO step routes every signal net again, clock nets included, so
-  the ports' timing against their reference registers moves by a few picoseconds in each step. A step that
-  keeps the clock nets' wiring is the next trial (runs/shared_closure.rst).
+  the ports' timing against their reference registers moves by a few picoseconds in each step. A trial fourth
+  step that kept the clock nets' wiring met setup (+7.0 ps) and left hold at -0.6 ps in its own reading; it is
+  not committed (runs/shared_closure.rst).
 * The top has not been built through on the rebuilt partitions. The landed top (runs/top_rebuild.rst) fails on
   6 router markers at the strip's corner and is open on setup (-11.8 ps), hold (-3.8 ps), slew (173 pins), tap
   spread (24.3 ps) and its own vectorless IR run (15.40 mV on VDD against 14.0 mV). The top on the rebuilt
