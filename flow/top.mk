@@ -71,8 +71,10 @@ $(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/stamps/global_place FORCE
 	$(call write_stamp,$@,$< scripts/top/htree.tcl scripts/top/clock_common.tcl scripts/top/cts_post.tcl)
 
 $(TOP_BUILD)/stamps/route: $(TOP_BUILD)/stamps/cts FORCE
-	$(call write_stamp,$@,$< scripts/top/global_route_pre.tcl scripts/top/global_route_post.tcl \
-	  scripts/top/global_route_rc.tcl scripts/top/upper_layer_rc.tcl)
+	@mkdir -p $(dir $@)
+	@echo "$(subst $(CURDIR)/,,$(TOP_GRT_ARGS))" > $@_args
+	$(call write_stamp,$@,$< $@_args scripts/top/global_route_pre.tcl scripts/top/global_route_post.tcl \
+	  scripts/top/global_route_repair.tcl scripts/top/global_route_rc.tcl scripts/top/upper_layer_rc.tcl)
 
 # STAGES
 $(TOP_BUILD)/results/1_synth.odb: $(TOP_BUILD)/stamps/synth $(TOP_BUILD)/views/aec_lane.lef
@@ -98,18 +100,37 @@ $(TOP_BUILD)/results/4_cts.odb: $(TOP_BUILD)/stamps/cts $(TOP_BUILD)/results/3_p
 	rm -f $(TOP_BUILD)/reports/clock_taps.rpt
 	$(orfs_top) do-4_1_cts do-4_cts
 
+# The routing stages, from the global route on, run on TOP_ROUTE_CORES threads, since the top is
+# routed with no partition build beside it; the stages before keep the top's pinned count. A count
+# on make's command line (NUM_CORES) still overrides both.
+TOP_ROUTE_CORES = 14
+TOP_ROUTE_CORES_ARG = $(if $(filter command line,$(origin NUM_CORES)),,NUM_CORES=$(TOP_ROUTE_CORES))
+
 # The global route's own settings are given here, so that its stamp, not synthesis, counts them.
 # Timing-critical nets are steered to the upper layers, whose resistance is a quarter of M2's.
 TOP_GRT_ARGS = PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/scripts/top/global_route_pre.tcl \
 	POST_GLOBAL_ROUTE_TCL=$(CURDIR)/scripts/top/global_route_post.tcl \
 	'GLOBAL_ROUTE_ARGS=-congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose \
-	-resistance_aware -critical_nets_percentage 20'
-# The shared tap is matched again on the global routes' parasitics (global_route_post.tcl). Repair
-# after global route is left out: the incremental route after it stopped on GRT-0183, and a second
-# full route of the repaired top ended with 1,438 gcells of overflow and setup at -390 ps, against
-# none and -26.8 ps on the first route.
+	-resistance_aware -critical_nets_percentage 20' \
+	TOP_GRT_INCREMENTAL_ROUNDS=$(TOP_GRT_INCREMENTAL_ROUNDS) TOP_GRT_SLEW_MARGIN=10 TOP_GRT_SETUP_MARGIN=10 \
+	TOP_GRT_HOLD_MARGIN=12 TOP_GRT_DESIGN_ROUNDS=4 MAX_REPAIR_ANTENNAS_ITER_GRT=
+# The kit has no antenna diode, so the flow's antenna repair after the global route finds nothing to
+# do; after a route that left overflow it dropped the routes all the same, and the next parasitics
+# estimate stopped on EST-0005. It is left out here; the detailed route's own check still runs.
+# Congestion rounds of each incremental global route (global_route_pre.tcl), at the top's ECO too.
+TOP_GRT_INCREMENTAL_ROUNDS = 10
+# The stock repair after global route stays off, since its incremental routes stopped on GRT-0183
+# and a second full route of the repaired top ended with 1,438 gcells of overflow and setup at
+# -390 ps. global_route_post.tcl matches the shared tap again on the global routes' parasitics, and
+# global_route_repair.tcl then repairs slew, capacitance (up to TOP_GRT_DESIGN_ROUNDS rounds), setup
+# and hold on them, with the clock nets' non-default rules off for its incremental routes (the known
+# cause of GRT-0183).
+# The repair on the global routes (global_route_repair.tcl) runs in a session of its own and writes
+# 5_1_grt.odb again; a repair that stops leaves no database behind.
 $(TOP_BUILD)/results/5_1_grt.odb: $(TOP_BUILD)/stamps/route $(TOP_BUILD)/results/4_cts.odb
-	$(orfs_top) $(TOP_GRT_ARGS) do-5_1_grt
+	$(orfs_top) $(TOP_ROUTE_CORES_ARG) $(TOP_GRT_ARGS) do-5_1_grt
+	$(orfs_top) $(TOP_ROUTE_CORES_ARG) $(TOP_GRT_ARGS) run RUN_SCRIPT=$(CURDIR)/scripts/top/global_route_repair.tcl \
+	  RUN_LOG_NAME_STEM=5_1_grt_repair || { rm -f $@; exit 1; }
 
 # Detailed routing stops after TOP_DRT_ITERATIONS rounds. On the routed partition abstracts the top
 # came down to 26 markers by round 20 (1 h 30 min at 8 threads) and to 17 by round 32 (2 h 8 min), all
@@ -117,21 +138,22 @@ $(TOP_BUILD)/results/5_1_grt.odb: $(TOP_BUILD)/stamps/route $(TOP_BUILD)/results
 # What the router leaves is counted by sign-off's routing check.
 TOP_DRT_ITERATIONS ?= 20
 $(TOP_BUILD)/results/5_3_fillcell.odb: $(TOP_BUILD)/results/5_1_grt.odb
-	$(orfs_top) DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_ITERATIONS) do-5_2_route do-5_3_fillcell
+	$(orfs_top) $(TOP_ROUTE_CORES_ARG) DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_ITERATIONS) do-5_2_route do-5_3_fillcell
 
 # ROUTED ECO
 # Steps of repair on the routed top's own extraction (scripts/top/eco.tcl), each in its own session
 # and each routing only the nets that it changed. A design step trims the H-tree's taps, mends the
-# SRAM's clock branch and stray clock sinks, and repairs slew and capacitance on placement
-# parasitics; a timing step repairs setup by sizing and then hold, on the step before's extraction.
-# Slew and capacitance margins are in percent of the limit, setup and hold margins in ps, and the
-# stray sink threshold is a clock pin's slew at SS. The design step cuts nets longer than
-# ECO_MAX_WIRE_UM, and trims every tap that arrives more than ECO_TAP_SPREAD_PS ahead of the latest,
+# SRAM's clock branch and stray clock sinks, and repairs slew and capacitance on the extraction; a
+# timing step repairs setup by sizing and then hold, on the step before's extraction. Slew and
+# capacitance margins are in percent of the limit, setup and hold margins in ps, and the stray sink
+# threshold is a clock pin's slew at SS. The design step trims every tap that arrives more than
+# ECO_TAP_SPREAD_PS ahead of the latest,
 # which leaves 4 ps of the plan's 20 for the reroute. Each step's stamp holds its own repair and the
 # arguments, so a step added at the end reruns only itself.
 TOP_ECO_STEPS = design timing
 TOP_ECO_ARGS = ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=12 ECO_CLOCK_SINK_SLEW_PS=60 \
-	ECO_TAP_SPREAD_PS=16 ECO_MAX_WIRE_UM=120 ECO_DRT_ITERATIONS=20
+	ECO_TAP_SPREAD_PS=16 ECO_DRT_ITERATIONS=20 \
+	TOP_GRT_INCREMENTAL_ROUNDS=$(TOP_GRT_INCREMENTAL_ROUNDS)
 TOP_ECO_SCRIPTS = scripts/top/eco.tcl scripts/extract.tcl scripts/top/clock_common.tcl \
 	scripts/top/global_route_pre.tcl scripts/partition_reports.tcl scripts/top/wire_rc.tcl
 top_eco_input = $(if $(filter 1,$(1)),5_3_fillcell,5_4_eco_$(shell expr $(1) - 1))
@@ -144,7 +166,7 @@ $$(TOP_BUILD)/stamps/eco_$(1): $$(TOP_BUILD)/results/$(call top_eco_input,$(1)).
 	$$(call write_stamp,$$@,$$< $$@_args $$(TOP_ECO_SCRIPTS))
 
 $$(TOP_BUILD)/results/5_4_eco_$(1).odb: $$(TOP_BUILD)/stamps/eco_$(1)
-	$$(orfs_top) $$(TOP_ECO_ARGS) ECO_INPUT=$(call top_eco_input,$(1)) ECO_OUTPUT=5_4_eco_$(1) \
+	$$(orfs_top) $$(TOP_ROUTE_CORES_ARG) $$(TOP_ECO_ARGS) ECO_INPUT=$(call top_eco_input,$(1)) ECO_OUTPUT=5_4_eco_$(1) \
 	  ECO_REPAIR=$(word $(1),$(TOP_ECO_STEPS)) run RUN_SCRIPT=$$(CURDIR)/scripts/top/eco.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco_$(1)
 endef
@@ -152,10 +174,10 @@ $(foreach step,$(shell seq $(words $(TOP_ECO_STEPS))),$(eval $(call top_eco_step
 
 $(TOP_BUILD)/results/5_route.odb: $(TOP_BUILD)/results/$(TOP_ECO_LAST).odb
 	cp $< $@
-	$(orfs_top) do-5_route.sdc
+	$(orfs_top) $(TOP_ROUTE_CORES_ARG) do-5_route.sdc
 
 $(TOP_BUILD)/results/6_final.odb: $(TOP_BUILD)/results/5_route.odb
-	$(orfs_top) do-finish do-gds
+	$(orfs_top) $(TOP_ROUTE_CORES_ARG) do-finish do-gds
 
 # TOP TARGETS
 .PHONY: views-aec_top synth-aec_top floorplan-aec_top global-place-aec_top place-aec_top cts-aec_top \

@@ -77,10 +77,15 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_HOME)/scripts/top/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_HOME)/scripts/top/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_HOME)/scripts/top/place_repair.tcl
 export PLACE_DENSITY = 0.60
-# The placer's routability mode stays on. Without it the vertical channels' mouths above the strip
-# packed to 44% against 29%, and the route left 11 markers at the shared partition's lower corners.
-# Each of its runs ends in a divergence once the strip's region finishes, which the placer reverts to
-# a snapshot; one run on earlier views missed it and stopped on GPL-0305 (runs/top_trial_2.rst).
+# The placer's routability mode is off. With it, on the rebuilt partition views, global routing left
+# 648 overflow on M5 and M7 at the west channel's foot, where the SRAM leaves only M5 and M7 for the
+# way down, and detoured nets and the east arm of the H-tree around the channels: the east taps came
+# 49 ps late and setup read -1019.5 ps on the global routes. Without it the trial on the earlier views
+# routed globally with no overflow, though the channel mouths packed to 44% against 29% and the
+# detailed route left 11 markers at the shared partition's lower corners. Global placement diverges
+# once the strip's region finishes in every run with or without the mode, and the placer reverts to a
+# snapshot (runs/top_trial_2.rst).
+export GPL_ROUTABILITY_DRIVEN = 0
 
 # CLOCK TREE AND REPAIR
 # The H-tree to the partitions' clock pins is built by our own script before the tree builder, which

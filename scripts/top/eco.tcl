@@ -329,18 +329,15 @@ if {$::env(ECO_REPAIR) eq "design"} {
       [[lindex $nearest 1] getName] [lindex $nearest 0]]
   }
 
-  # SLEW, CAPACITANCE AND SETUP
-  # Repair reads placement parasitics at the top's own wire figures (LAYER_PARASITICS_FILE,
-  # runs/top_wire_rc.rst), so that the buffers it adds are sized for the wires they drive. On the
-  # extraction alone the new nets had none (EST-0027). Slew repair alone made setup worse: on the
-  # trial it cut a lane's error net with two BUFx16f and left about 300 um (68.6 fF) between them,
-  # 368 ps in one stage, and setup went from -47.2 ps as routed to -222.3 ps. Long nets are therefore
-  # cut every ECO_MAX_WIRE_UM. Setup repair with buffering stopped here on GRT-0703 (no routing segment
-  # at a pin) under the incremental global route, so the timing step that follows sizes for setup on
-  # the extraction.
-  log_cmd estimate_parasitics -placement
-  log_cmd repair_design -max_wire_length $::env(ECO_MAX_WIRE_UM) -slew_margin $::env(ECO_SLEW_MARGIN) \
-    -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+  # SLEW AND CAPACITANCE
+  # Repair reads the extraction. The nets that it adds have no parasitics in this session
+  # (EST-0027), and the timing step that follows reads them extracted. On the second trial the
+  # design step repaired on placement parasitics instead, with every net cut at 120 um: the routed
+  # nets between the new buffers detoured to about 2.5 times their length (wire10437, 67.9 fF and
+  # 418.5 ps in one stage) and setup went from -108.5 to -280.6 ps (runs/top_trial_2.rst). The slew
+  # and capacitance that the global routes show are now repaired before the detailed route
+  # (global_route_post.tcl), so this step meets only what the detailed route changed.
+  log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 } elseif {$::env(ECO_REPAIR) eq "timing"} {
   # SETUP AND HOLD
   # Setup is repaired by sizing alone, which keeps every net and so its extracted parasitics. A new

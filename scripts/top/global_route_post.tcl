@@ -71,3 +71,4 @@ report_taps $tap_pins "on the global routes, after the match"
 puts "setup on the global routes, the top's layer figures"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
+

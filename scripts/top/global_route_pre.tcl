@@ -5,6 +5,29 @@
 # back, and what overflow remains is left to the detailed router.
 set_global_routing_layer_adjustment M2-M7 0.10
 
+# INCREMENTAL ROUTES
+# global_route sets its congestion rounds to 50 and forbids overflow unless told otherwise, at every
+# call. The first route is allowed to leave overflow for the detailed router (GLOBAL_ROUTE_ARGS in
+# flow/top.mk); the incremental route that follows the flow's power recovery then stopped on GRT-0116
+# with the overflow that the first route had left (648 on M5 and M7, runs/top_trial_2.rst), and an
+# incremental route after repair that reran the stock rounds had not ended after 70 minutes. Each
+# incremental route therefore leaves overflow as the first did and runs TOP_GRT_INCREMENTAL_ROUNDS
+# rounds.
+if {[info commands ::top_global_route] eq ""} {
+  rename ::global_route ::top_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args} {
+      if {"-allow_congestion" ni $args} {
+        lappend args -allow_congestion
+      }
+      if {"-congestion_iterations" ni $args} {
+        lappend args -congestion_iterations $::env(TOP_GRT_INCREMENTAL_ROUNDS)
+      }
+    }
+    return [::top_global_route {*}$args]
+  }
+}
+
 # LEGALISATION REACH
 # Repair on the global routes can buffer a wire where it crosses a partition, up to 85 um from the
 # nearest row, and the legaliser's default reach of 500 sites (27 um) then fails on it (DPL-0036).

@@ -22,7 +22,8 @@ the run that made them. The top's picture and figures are those of runs/top_rebu
 and the partitions' those of runs/shared_closure.rst.
 
 Each level runs at a pinned thread count (`CORES_aec_lane` 7, `CORES_aec_shared` 8, `CORES_aec_top` 8 in the
-Makefile), since a flow run repeats exactly only at one count; the two partitions are built side by side.
+Makefile, and `TOP_ROUTE_CORES` 14 for the top's routing stages in flow/top.mk), since a flow run repeats
+exactly only at one count; the two partitions are built side by side, and the top is routed alone.
 
 ## Targets and results
 
