@@ -12,7 +12,12 @@ set_global_routing_layer_adjustment M2-M7 0.10
 # with the overflow that the first route had left (648 on M5 and M7, runs/top_trial_2.rst), and an
 # incremental route after repair that reran the stock rounds had not ended after 70 minutes. Each
 # incremental route therefore leaves overflow as the first did and runs TOP_GRT_INCREMENTAL_ROUNDS
-# rounds.
+# rounds. An incremental route also assigns every net's layers again, and without the first route's
+# resistance-aware choice (GLOBAL_ROUTE_ARGS) it moved the guides off the upper layers: after the
+# repair on the global routes, M7 held 58.3 mm of guides against 87.8 mm and M3 158.8 against 139.7,
+# and the detailed route read 11,212 markers after its fourth round against 508 for the same top
+# without the repair (runs/top_route_3.rst). Each incremental route takes the first route's
+# resistance-aware choice and critical-net share too.
 if {[info commands ::top_global_route] eq ""} {
   rename ::global_route ::top_global_route
   proc ::global_route {args} {
@@ -22,6 +27,14 @@ if {[info commands ::top_global_route] eq ""} {
       }
       if {"-congestion_iterations" ni $args} {
         lappend args -congestion_iterations $::env(TOP_GRT_INCREMENTAL_ROUNDS)
+      }
+      set first [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : ""}]
+      if {"-resistance_aware" in $first && "-resistance_aware" ni $args} {
+        lappend args -resistance_aware
+      }
+      set share [lsearch -exact $first -critical_nets_percentage]
+      if {$share >= 0 && "-critical_nets_percentage" ni $args} {
+        lappend args -critical_nets_percentage [lindex $first [expr {$share + 1}]]
       }
     }
     return [::top_global_route {*}$args]
