@@ -15,10 +15,12 @@ the RTL is frozen. The partitions were rebuilt on the corrected hold mend (runs/
 passes sign-off, and the shared partition is open on slack alone (setup -0.6 ps and hold -2.9 ps at two input
 ports' first registers, 28 groups pass). The top was last built on the partitions before that rebuild
 (runs/top_rebuild.rst): it fails on 6 router markers at the strip's corner (3 shorts, which LVS and DRC read
-too) and is open on setup (-11.8 ps), hold (-3.8 ps), slew (173 pins), tap spread and levels. A top on the
-rebuilt partitions stopped at global route with overflow on M5 and M7, and a second trial showed the ECO's tap
-trim meeting the spread while its wire cut made setup worse (runs/top_trial_2.rst). Figures in the table name
-the run that made them. The top's picture and figures are those of runs/top_rebuild.rst (scripts of ae20d39),
+too) and is open on setup (-11.8 ps), hold (-3.8 ps), slew (173 pins), tap spread and levels. A second trial
+showed the ECO's tap trim meeting the spread while its wire cut made setup worse (runs/top_trial_2.rst). The top
+on the rebuilt partitions now routes globally with no overflow, and a repair on its global routes meets setup
+(+3.6 ps) and hold there with no slew pin over its limit; its detailed route stalled at the strip's two mouths
+(6,366 markers after five rounds) and was stopped (runs/top_route_3.rst). Figures in the table name the run
+that made them. The top's picture and figures are those of runs/top_rebuild.rst (scripts of ae20d39),
 and the partitions' those of runs/shared_closure.rst.
 
 Each level runs at a pinned thread count (`CORES_aec_lane` 7, `CORES_aec_shared` 8, `CORES_aec_top` 8 in the
