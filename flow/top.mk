@@ -113,7 +113,7 @@ TOP_GRT_ARGS = PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/scripts/top/global_route_pre.tcl \
 	'GLOBAL_ROUTE_ARGS=-congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose \
 	-resistance_aware -critical_nets_percentage 20' \
 	TOP_GRT_INCREMENTAL_ROUNDS=$(TOP_GRT_INCREMENTAL_ROUNDS) TOP_GRT_SLEW_MARGIN=10 TOP_GRT_SETUP_MARGIN=10 \
-	TOP_GRT_HOLD_MARGIN=12 TOP_GRT_DESIGN_ROUNDS=4 MAX_REPAIR_ANTENNAS_ITER_GRT=
+	TOP_GRT_HOLD_MARGIN=12 TOP_GRT_DESIGN_ROUNDS=4 TOP_GRT_REPAIR=$(TOP_GRT_REPAIR) MAX_REPAIR_ANTENNAS_ITER_GRT=
 # The kit has no antenna diode, so the flow's antenna repair after the global route finds nothing to
 # do; after a route that left overflow it dropped the routes all the same, and the next parasitics
 # estimate stopped on EST-0005. It is left out here; the detailed route's own check still runs.
@@ -126,11 +126,16 @@ TOP_GRT_INCREMENTAL_ROUNDS = 10
 # and hold on them, with the clock nets' non-default rules off for its incremental routes (the known
 # cause of GRT-0183).
 # The repair on the global routes (global_route_repair.tcl) runs in a session of its own and writes
-# 5_1_grt.odb again; a repair that stops leaves no database behind.
+# 5_1_grt.odb again; a repair that stops leaves no database behind. It is off: on the rebuilt partitions
+# it met setup and slew on the global routes, but its cells and routes at the strip's two mouths stalled
+# the detailed route (6,366 markers after five rounds, against 143 for the same global route without it,
+# runs/top_route_3.rst). It comes back on once the global route models the mouths' capacity.
+TOP_GRT_REPAIR = 0
 $(TOP_BUILD)/results/5_1_grt.odb: $(TOP_BUILD)/stamps/route $(TOP_BUILD)/results/4_cts.odb
 	$(orfs_top) $(TOP_ROUTE_CORES_ARG) $(TOP_GRT_ARGS) do-5_1_grt
-	$(orfs_top) $(TOP_ROUTE_CORES_ARG) $(TOP_GRT_ARGS) run RUN_SCRIPT=$(CURDIR)/scripts/top/global_route_repair.tcl \
-	  RUN_LOG_NAME_STEM=5_1_grt_repair || { rm -f $@; exit 1; }
+	$(if $(filter 1,$(TOP_GRT_REPAIR)),$(orfs_top) $(TOP_ROUTE_CORES_ARG) $(TOP_GRT_ARGS) run \
+	  RUN_SCRIPT=$(CURDIR)/scripts/top/global_route_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair \
+	  || { rm -f $@; exit 1; })
 
 # Detailed routing stops after TOP_DRT_ITERATIONS rounds. On the routed partition abstracts the top
 # came down to 26 markers by round 20 (1 h 30 min at 8 threads) and to 17 by round 32 (2 h 8 min), all

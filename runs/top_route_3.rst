@@ -153,9 +153,14 @@ earlier trial on the same placement settings without the repair (``Number of vio
 run                                      0       1       2       3       4      5
 =======================================  ======  ======  ======  ======  =====  =====
 earlier trial, no repair (8 threads)     14,383  3,521   2,880   508     234    201
+this build, no repair (scratch)          13,143  3,077   2,853   328     172    143
 repair, plain incremental routes         33,204  19,902  17,202  11,212  \-     \-
 repair, resistance-aware routes          23,971  12,050  11,344  7,528   6,867  6,366
 =======================================  ======  ======  ======  ======  =====  =====
+
+The second row is this build's own global route without the repair (``5_1_grt_unrepaired.odb``, which the
+first mode-off attempt wrote before its repair stopped), routed for five rounds in a scratch folder at 14 threads (26 min); 112 of its 143
+markers lie at the east mouth as well. So the repair's changes, not the build, stall the route.
 
 The rounds took 9 to 10 minutes each. In the report of round 5 (``reports/5_route_drc.rpt-5.rpt``), 5,059
 of the 6,366 markers lie at the east mouth of the strip (x 310 to 340 um, y 20 to 70 um, 2,327 of them in
@@ -170,3 +175,19 @@ to the same capacity as any other gcell, and its model shows no overflow there, 
 cannot finish them. The cause to fix next is that model: the mouths' real capacity in the global route,
 so that its routes and the repair's buffers spread over the shared partition's M6 and M7 and into the
 strip's middle.
+
+A scratch trial of that fix, ``set_global_routing_region_adjustment`` of 0.5 on M2 to M5 over both mouths
+(x 310 to 337.2 um and 144.3 to 165 um, y 2 to 60 um), did not give it: the router's resource table then read
+the derated M2 to M5 resources at 9.8 to 15.3 million against 0.7 to 1.0 million without it (``Resource
+Reduction`` -908% to -2035%), and the route ended with 799 overflow (528 on M5) after 30 rounds. We did not
+find why the region adjustment raised the resources, and the trial was stopped there.
+
+Where the flow stands
+=====================
+
+The repair on the global routes stays in the flow but is off (``TOP_GRT_REPAIR = 0`` in flow/top.mk) until
+the global route models the mouths, since with it the detailed route does not finish, and without it the
+same build's route came down to 143 markers in five rounds. The next top build therefore routes the global
+route as it comes (setup -79.8 ps, 293 slew and capacitance pins on this build) and leaves timing and slew to
+the routed ECO, whose design step now repairs on the extraction without the wire cut; that step has not run
+on this build.

@@ -334,9 +334,9 @@ if {$::env(ECO_REPAIR) eq "design"} {
   # (EST-0027), and the timing step that follows reads them extracted. On the second trial the
   # design step repaired on placement parasitics instead, with every net cut at 120 um: the routed
   # nets between the new buffers detoured to about 2.5 times their length (wire10437, 67.9 fF and
-  # 418.5 ps in one stage) and setup went from -108.5 to -280.6 ps (runs/top_trial_2.rst). The slew
-  # and capacitance that the global routes show are now repaired before the detailed route
-  # (global_route_post.tcl), so this step meets only what the detailed route changed.
+  # 418.5 ps in one stage) and setup went from -108.5 to -280.6 ps (runs/top_trial_2.rst). The repair on
+  # the global routes (global_route_repair.tcl, TOP_GRT_REPAIR in flow/top.mk) would leave this step only
+  # what the detailed route changed; while it is off, this step meets the global routes' misses too.
   log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 } elseif {$::env(ECO_REPAIR) eq "timing"} {
   # SETUP AND HOLD

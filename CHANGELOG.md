@@ -20,8 +20,8 @@ Open:
   markers at the strip's corner with 3 M4 shorts (routing, drc, lvs), setup -11.8 ps, hold -3.8 ps, 173 slew
   pins, levels. The top on the rebuilt partitions routes globally with no overflow (placer's routability mode
   off) and meets setup (+3.6 ps) and hold there after the new repair on the global routes, but its detailed
-  route stalled at the strip's two mouths, 6,366 markers after five rounds, and was stopped
-  (runs/top_route_3.rst).
+  route stalled at the strip's two mouths, 6,366 markers after five rounds (143 without the repair), and was
+  stopped (runs/top_route_3.rst).
 - Own checks on the landed top: tap spread 24.3 ps against 20 ps, the top's vectorless IR 15.40 mV against
   14.0 mV, flat setup -7.9 ps and flat hold -4.0 ps.
 - The model's ERLE rise, 4.2 dB against 5 dB over 40 frames, beyond the rate of NLMS with 32 weights a bin
@@ -32,7 +32,8 @@ Added since the last landing:
 
 - Repair on the top's global routes, in a session of its own after the global route: slew and capacitance
   in up to four rounds, then setup and hold, each round's new nets globally routed before the next reads
-  them (scripts/top/global_route_repair.tcl).
+  them (scripts/top/global_route_repair.tcl). It is off (`TOP_GRT_REPAIR = 0`) until the global route
+  models the strip's mouths, since with it the detailed route stalled there.
 - The top's incremental global routes keep the first route's overflow allowance, rounds and
   resistance-aware layer choice; the global route's antenna repair, which with no diode in the kit only
   dropped the routes, is left out; the routed ECO's design step repairs on the extraction without the wire

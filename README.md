@@ -19,7 +19,8 @@ too) and is open on setup (-11.8 ps), hold (-3.8 ps), slew (173 pins), tap sprea
 showed the ECO's tap trim meeting the spread while its wire cut made setup worse (runs/top_trial_2.rst). The top
 on the rebuilt partitions now routes globally with no overflow, and a repair on its global routes meets setup
 (+3.6 ps) and hold there with no slew pin over its limit; its detailed route stalled at the strip's two mouths
-(6,366 markers after five rounds) and was stopped (runs/top_route_3.rst). Figures in the table name the run
+(6,366 markers after five rounds, 143 without the repair) and was stopped, so the repair is in the flow but off
+(`TOP_GRT_REPAIR`, runs/top_route_3.rst). Figures in the table name the run
 that made them. The top's picture and figures are those of runs/top_rebuild.rst (scripts of ae20d39),
 and the partitions' those of runs/shared_closure.rst.
 
