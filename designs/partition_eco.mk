@@ -12,7 +12,10 @@
 ECO_STEPS_aec_lane = all
 # On the rebuilt tree its second step left setup at -4.9 ps on 3 endpoints, hold at -1.9 ps at FF and 2
 # pins 0.1 ps over the slew limit, and a third step repairs all three on the second's extraction.
-ECO_STEPS_aec_shared = design setup all
+# Each of those steps routes every signal net again, which left setup at -0.6 ps and hold at -2.9 ps
+# at two input ports' first registers, moved by the reroute after the repair had read them; a fourth
+# step repairs timing again and routes only the nets that it changes (scripts/eco_keep.tcl).
+ECO_STEPS_aec_shared = design setup all keep
 export ECO_SLEW_MARGIN = 10
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 10

@@ -474,10 +474,6 @@ beside it holds its figure.
    * - item
      - figure
      - record
-   * - ``aec_shared:slack``
-     - setup -0.6 ps at SS, ``avg_data[6]`` to its register; hold -2.9 ps at FF, ``step_data[14]`` to its
-       register, in both modes
-     - runs/shared_closure.rst
    * - ``aec_top:slack``
      - setup -11.8 ps at SS on 6 of 8,277 endpoints (TNS -43.9 ps), ``u_lane0/err_data[73]`` to
        ``u_errsum.error_i[41]``; hold -3.8 ps at FF on 2 endpoints, ``s_axis_tvalid`` to
@@ -497,8 +493,8 @@ beside it holds its figure.
      - 6 M4.AUX.3 (M4 may not bend) on the wires of the 3 shorts
      - runs/top_rebuild.rst
    * - ``aec_top:levels``
-     - the landed top was signed off on the partitions before their rebuild; the rebuilt shared
-       partition is open on slack and the lane passes; a top on the rebuilt partitions stopped at global route
+     - the landed top was signed off on the partitions before their rebuild; both rebuilt partitions pass;
+       the top on them is being built again
      - runs/signoff.csv, runs/shared_closure.rst, runs/top_trial_2.rst
    * - ``aec_top-ir-own``
      - 15.40 mV on VDD against 14.0 mV with the partitions loaded (VSS 13.90 mV)

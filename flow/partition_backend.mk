@@ -50,16 +50,21 @@ eco_args = ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGI
 	ECO_HOLD_MEND_BELOW=$(ECO_HOLD_MEND_BELOW)
 ECO_SCRIPTS = $(BACKEND_SCRIPTS) scripts/eco.tcl scripts/extract.tcl
 eco_input = $(if $(filter 1,$(1)),5_3_fillcell,5_4_eco_$(shell expr $(1) - 1))
+# A step "keep" runs scripts/eco_keep.tcl, which routes only the nets it changed; its stamp counts
+# that script too. The other steps' stamps are as before.
+eco_script = $(if $(filter keep,$(1)),scripts/eco_keep.tcl,scripts/eco.tcl)
+eco_step_scripts = $(ECO_SCRIPTS) $(filter scripts/eco_keep.tcl,$(call eco_script,$(1)))
 
 define eco_step
 $$(BUILD)/$(1)/stamps/eco_$(2): $$(BUILD)/$(1)/results/$(call eco_input,$(2)).odb FORCE
 	@mkdir -p $$(dir $$@)
 	@echo "ECO_REPAIR=$(word $(2),$(ECO_STEPS_$(1))) $$(call eco_args,$(1))" > $$@_args
-	$$(call write_stamp,$$@,$$< $$@_args $$(ECO_SCRIPTS))
+	$$(call write_stamp,$$@,$$< $$@_args $$(call eco_step_scripts,$(word $(2),$(ECO_STEPS_$(1)))))
 
 $$(BUILD)/$(1)/results/5_4_eco_$(2).odb: $$(BUILD)/$(1)/stamps/eco_$(2)
 	$$(call orfs,$(1)) $$(call eco_args,$(1)) ECO_INPUT=$(call eco_input,$(2)) ECO_OUTPUT=5_4_eco_$(2) \
-	  ECO_REPAIR=$(word $(2),$(ECO_STEPS_$(1))) run RUN_SCRIPT=$$(CURDIR)/scripts/eco.tcl \
+	  ECO_REPAIR=$(word $(2),$(ECO_STEPS_$(1))) \
+	  run RUN_SCRIPT=$$(CURDIR)/$(call eco_script,$(word $(2),$(ECO_STEPS_$(1)))) \
 	  RUN_LOG_NAME_STEM=5_4_eco_$(2)
 endef
 

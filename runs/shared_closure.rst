@@ -163,6 +163,52 @@ memory beside a CI run).
 The record holds setup -0.6 ps, hold -2.9 ps, cell area 7,937.0 um2 and 77.8 mW; the picture
 runs/aec_shared_routed.png is of this build.
 
+Fourth step over the kept wiring
+================================
+
+A fourth step, ``keep`` (scripts/eco_keep.tcl, designs/partition_eco.mk), runs after the three above on
+the third's database: setup by sizing alone, hold, and the hold mend, as a timing step does, but it routes
+only the nets that it changed (34 nets, 16 cells added, resized or moved) over the wiring that its extraction
+read. The three earlier steps' stamps are unchanged, so only this step, the final stage, the abstracts and
+sign-off ran (``make eco-aec_shared``, then ``make signoff-aec_shared``, 8 threads, in a copy of the build
+beside the top's route; the result was then copied into the build). Its own log
+(``5_4_eco_4.log``)::
+
+    ECO figures before
+    slow  max   worst -0.5575540051946295 ps  total       -0.6 ps  failing endpoints 1
+    fast  min   worst -2.6912916447477127 ps  total       -2.7 ps  failing endpoints 1
+    [INFO RSZ-0051] Resized 3 instances: 0 up, 0 up match, 0 down, 3 VT
+    [INFO RSZ-0032] Inserted 13 hold buffers.
+    ECO hold mend: 0 cells on 4 endpoints
+    ECO keep: 16 cells added, resized or moved
+    ECO keep: 34 nets changed
+    [INFO DRT-0199]   Number of violations = 142.
+    [INFO DRT-0199]   Number of violations = 47.
+    [INFO DRT-0199]   Number of violations = 54.
+    [INFO DRT-0199]   Number of violations = 0.
+    ECO figures after
+    slow  max   worst 7.393197195125601 ps  total        0.0 ps  failing endpoints 0
+    fast  min   worst 3.538752638405997 ps  total        0.0 ps  failing endpoints 0
+    ECO keep took 1442 s
+
+The four endpoints that the mend read under 5 ps (``avg_data_q[0]``, ``[3]``, ``[9]``, ``[26]``, 3.6 to
+4.1 ps) got no cell, since their 43.5 to 43.8 ps of setup leaves room for none at 55 ps a cell. The
+detailed route worked on the whole partition (8.4 min for its first round, 27.7 GB at its peak) and its
+first round found 142 markers, most of them M2 and M3 shorts and end-of-line spacing, which three more
+rounds cleared. The step's hold after its route, +3.5 ps, is within 0.1 ps of what the repair left
+(+3.6 ps at ``avg_data_q[3]``).
+
+Sign-off with the pending row ``aec_shared:slack`` removed, ``make signoff-aec_shared SIGNOFF_ARGS=--record``::
+
+    figures: ... cell_area_um2=7938 wire_length_um=6.9294e+05 power_mw=77.787 period_ns=0.889
+    setup_slack_ns=0.007578 hold_slack_ns=0.003721 timed_endpoints=24846 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS aec_shared: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +7.6 ps at SS and hold +3.7 ps at FF, in runs/signoff.csv. Own checks on this build (``make
+check-hold-buffers-aec_shared check-slvt-share-aec_shared check-utilization-aec_shared``): 1.12% hold
+buffers (89.1 of 7,938.0 um2), 17.5% SLVT, 53.6% utilization. runs/aec_shared_routed.png is of this build.
+The top on this partition's views is built from its floorplan again (runs/top_route_4.rst).
+
 Not done
 ========
 

@@ -13,18 +13,18 @@ aec_lane,synth_cells,37667
 aec_lane,timed_endpoints,17520
 aec_lane,wire_length_um,282022
 aec_shared,bench_frame_cycles,4145
-aec_shared,cell_area_um2,7937.02
+aec_shared,cell_area_um2,7937.96
 aec_shared,core_area_um2,46719.1
 aec_shared,die_area_um2,47689
 aec_shared,excepted_endpoints,0
 aec_shared,exceptions,4
-aec_shared,hold_slack_ns,-0.002931
+aec_shared,hold_slack_ns,0.003721
 aec_shared,period_ns,0.889
-aec_shared,power_mw,77.7853
-aec_shared,setup_slack_ns,-0.000583
+aec_shared,power_mw,77.7866
+aec_shared,setup_slack_ns,0.007578
 aec_shared,synth_cells,58597
 aec_shared,timed_endpoints,24846
-aec_shared,wire_length_um,692915
+aec_shared,wire_length_um,692939
 aec_top,bench_frame_cycles,4145
 aec_top,cell_area_um2,3725.09
 aec_top,core_area_um2,151408

@@ -3,19 +3,18 @@
 ## Unreleased
 
 Release 1.0 is not tagged: `signoff run --release` needs every level at SIGNOFF PASS with nothing on the
-pending list, and only the lane is there. What stands at this commit, each open item with its figure and its
-cause (signoff/pending holds the rows):
+pending list, and only the lane and the shared partition are there. What stands at this commit, each open
+item with its figure and its cause (signoff/pending holds the rows):
 
 Signed off:
 
 - aec_lane, SIGNOFF PASS at its final outline (142.128 x 152.55 um), recorded in runs/signoff.csv: setup
   +2.3 ps at SS, hold +8.6 ps at FF, die area at its goal of 21,682 um2 (runs/shared_closure.rst).
+- aec_shared, SIGNOFF PASS at its final outline (169.02 x 282.15 um), recorded in runs/signoff.csv: setup
+  +7.6 ps at SS, hold +3.7 ps at FF, die area at its goal of 47,689 um2 (runs/shared_closure.rst).
 
 Open:
 
-- aec_shared, SIGNOFF OPEN on slack alone: setup -0.6 ps at SS from `avg_data[6]` and hold -2.9 ps at FF
-  from `step_data[14]` to their first registers. Each routed ECO step routes every signal net again, clock
-  nets included, which moves the input ports' timing against their reference registers (runs/shared_closure.rst).
 - aec_top, FAIL on the landed build (runs/top_rebuild.rst, on the partitions before their rebuild): 6 router
   markers at the strip's corner with 3 M4 shorts (routing, drc, lvs), setup -11.8 ps, hold -3.8 ps, 173 slew
   pins, levels. The top on the rebuilt partitions routes globally with no overflow (placer's routability mode
@@ -30,6 +29,10 @@ Open:
 
 Added since the last landing:
 
+- A partition ECO step `keep` (scripts/eco_keep.tcl): setup by sizing, hold and the hold mend, with only the
+  nets that it changes routed again over the kept wiring. It is the shared partition's fourth step.
+- The top's routed ECO runs a design step and then an `all` step, which repairs slew and capacitance again on
+  the design step's extraction before it repairs timing.
 - Repair on the top's global routes, in a session of its own after the global route: slew and capacitance
   in up to four rounds, then setup and hold, each round's new nets globally routed before the next reads
   them (scripts/top/global_route_repair.tcl). It is off (`TOP_GRT_REPAIR = 0`) until the global route

@@ -51,7 +51,7 @@ exactly only at one count; the two partitions are built side by side, and the to
 | partition tree latency | 280 ps within 15 ps | routed means 272.6 ps (lane), 291.1 ps (shared) | runs/partition_rebuild.rst, reports/6_final_insertion.rpt |
 | clock insertion, flat, derated | 595 ps | 526.4 ps on the final netlists and parasitics | runs/top_rebuild.rst, `make checks` |
 | skew, flat | 100 ps | 85.6 ps (a lane SRAM at 440.8 ps to a lane register at 526.4 ps) | runs/top_rebuild.rst, `make checks` |
-| hold-buffer area | under 10% of cell area | 2.21% lane, 1.11% shared, 1.39% top | runs/shared_closure.rst, runs/top_rebuild.rst, `make checks` |
+| hold-buffer area | under 10% of cell area | 2.21% lane, 1.12% shared, 1.39% top | runs/shared_closure.rst, runs/top_rebuild.rst, `make checks` |
 | SLVT share | 25% of cells | 10.5% lane, 17.5% shared, 6.5% top | runs/shared_closure.rst, runs/top_rebuild.rst, `make checks` |
 | utilization after routing | plan 54% lane, 52% shared, within 3 points | 54.0% lane, 53.6% shared | runs/shared_closure.rst, `make check-utilization` |
 | flat timing, final netlists and parasitics | setup and hold met | setup -7.9 ps at SS inside the shared partition; hold -4.0 ps at FF in the shift mode at u_ingress.beat_valid; cross-partition hold +12.6 ps | runs/top_rebuild.rst, `make checks` |
@@ -61,7 +61,7 @@ exactly only at one count; the two partitions are built side by side, and the to
 | top routed | no DRC, timing met | 6 router markers (3 M4 shorts) at the shared partition's east edge after the routed ECO, setup -11.8 ps at SS (6 endpoints, TNS -43.9 ps) | runs/top_rebuild.rst |
 | aec_lane routed and repaired | no DRC, timing met | 0 DRC, setup +2.3 ps at SS, hold +8.6 ps, no slew miss (142.128 x 152.55 um) | runs/shared_closure.rst, `make signoff-aec_lane` |
 | sign-off, aec_lane | SIGNOFF PASS | **SIGNOFF PASS** (28 passed, die area goal met) at the final outline, recorded | runs/signoff.csv, runs/shared_closure.rst |
-| sign-off, aec_shared | SIGNOFF PASS | OPEN: 28 groups pass; slack open at setup -0.6 ps at SS (avg_data[6] to its register) and hold -2.9 ps at FF (step_data[14] to its register), 1 of 12,151 endpoints each; recorded with --record as FAIL on eight pending rows that nothing failed under any more, then OPEN once they were removed | runs/signoff.csv, runs/shared_closure.rst |
+| sign-off, aec_shared | SIGNOFF PASS | **SIGNOFF PASS** (28 passed, die area goal met): setup +7.6 ps at SS, hold +3.7 ps at FF, after a fourth ECO step that routes only the nets it changes; recorded | runs/signoff.csv, runs/shared_closure.rst |
 | sign-off, aec_top | SIGNOFF PASS | FAIL on routing, drc and lvs (the 6 markers and their 3 shorts); open on slack (setup -11.8 ps at SS, hold -3.8 ps at FF), electrical (173 slew pins) and levels; ir passes (1.14% VDD, 1.03% VSS), as do clocks, macros, crossings and structure | runs/signoff.csv, runs/top_rebuild.rst |
 
 Figures come from the runs that the last column names, on the commit that added them; the own checks' clock
@@ -83,6 +83,9 @@ Closed:
 * Scan is stitched at every level (16 chains), and the scan shift simulation pushes a pattern through every
   chain of the final netlists.
 * The lane is signed off (SIGNOFF PASS, recorded) at its final outline, rebuilt on the committed scripts.
+* The shared partition is signed off (SIGNOFF PASS, recorded, setup +7.6 ps, hold +3.7 ps): its fourth ECO
+  step repairs timing and routes only the nets it changes, so the input ports' wires that the earlier steps'
+  full reroutes had moved stay as the repair read them (runs/shared_closure.rst).
 * The shared partition's floorplan rows: the check's edge-row tolerance and its halo stage were wrong, and the
   placement follows the plan (runs/floorplan_rows.rst).
 * IR across the levels: the lane's 24.1 mV was the flow's vectorless figure at 0.63 V; at the workload from its
@@ -92,11 +95,6 @@ Closed:
 
 Open (each with its figure in signoff/pending):
 
-* The shared partition is open on slack: setup -0.6 ps and hold -2.9 ps at two input ports' first registers,
-  which its last ECO step did not touch. Every ECO step routes every signal net again, clock nets included, so
-  the ports' timing against their reference registers moves by a few picoseconds in each step. A trial fourth
-  step that kept the clock nets' wiring met setup (+7.0 ps) and left hold at -0.6 ps in its own reading; it is
-  not committed (runs/shared_closure.rst).
 * The top has not been built through on the rebuilt partitions. The landed top (runs/top_rebuild.rst) fails on
   6 router markers at the strip's corner and is open on setup (-11.8 ps), hold (-3.8 ps), slew (173 pins), tap
   spread (24.3 ps) and its own vectorless IR run (15.40 mV on VDD against 14.0 mV). The top on the rebuilt
