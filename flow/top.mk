@@ -149,13 +149,14 @@ $(TOP_BUILD)/results/5_3_fillcell.odb: $(TOP_BUILD)/results/5_1_grt.odb
 # Steps of repair on the routed top's own extraction (scripts/top/eco.tcl), each in its own session
 # and each routing only the nets that it changed. A design step trims the H-tree's taps, mends the
 # SRAM's clock branch and stray clock sinks, and repairs slew and capacitance on the extraction; a
-# timing step repairs setup by sizing and then hold, on the step before's extraction. Slew and
+# timing step repairs setup by sizing and then hold, on the step before's extraction; an all step
+# repairs slew and capacitance again on that extraction and then timing, in one session. Slew and
 # capacitance margins are in percent of the limit, setup and hold margins in ps, and the stray sink
 # threshold is a clock pin's slew at SS. The design step trims every tap that arrives more than
 # ECO_TAP_SPREAD_PS ahead of the latest,
 # which leaves 4 ps of the plan's 20 for the reroute. Each step's stamp holds its own repair and the
 # arguments, so a step added at the end reruns only itself.
-TOP_ECO_STEPS = design timing
+TOP_ECO_STEPS = design all
 TOP_ECO_ARGS = ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=12 ECO_CLOCK_SINK_SLEW_PS=60 \
 	ECO_TAP_SPREAD_PS=16 ECO_DRT_ITERATIONS=20 \
 	TOP_GRT_INCREMENTAL_ROUNDS=$(TOP_GRT_INCREMENTAL_ROUNDS)

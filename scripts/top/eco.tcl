@@ -198,6 +198,26 @@ foreach net [$block getNets] {
 }
 log_cmd global_route -start_incremental
 
+if {[lsearch -exact {design all timing} $::env(ECO_REPAIR)] < 0} {
+  error "ECO_REPAIR is $::env(ECO_REPAIR), not design, all or timing"
+}
+# REPAIR ON THE GLOBAL ROUTES
+# A net that repair adds has no extracted parasitics in this session, and repair on the extraction alone
+# sized its buffers as if their wires were free (EST-0027): on the rebuilt partitions' first routed top
+# the design step put a BUFx2 on 66.6 fF of a lane's error wire (wire11134, 325.5 ps of slew), and setup
+# went from -64.7 to -232.0 ps once extracted (runs/top_route_4.rst). A design or all step therefore
+# repairs slew and capacitance first with every net on its global route, on which the resizer also
+# estimates each net that it adds, and then reads the extraction again. A SPEF read drops the
+# parasitics of every net that the file does not name, so the new nets are without wire from there
+# on; the second repair below meets what only the extraction shows. In a trial session on that top the
+# first repair added 298 buffers, the second 43, and one of the 341 new cells was a BUFx2 or BUFx3.
+if {$::env(ECO_REPAIR) in {design all}} {
+  log_cmd estimate_parasitics -global_routing
+  log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+  read_spef -corner slow $::env(ECO_EXTRACT_SPEF)
+  read_spef -corner fast $::env(ECO_EXTRACT_SPEF)
+}
+
 if {$::env(ECO_REPAIR) eq "design"} {
   # SRAM CLOCK
   # The SRAM's branch was matched on placement parasitics and came out 80 ps ahead of the strip's
@@ -328,17 +348,25 @@ if {$::env(ECO_REPAIR) eq "design"} {
     puts [format "clock: %s moved to %s, %.1f um away" [get_full_name $pin] \
       [[lindex $nearest 1] getName] [lindex $nearest 0]]
   }
+}
 
+if {$::env(ECO_REPAIR) in {design all}} {
   # SLEW AND CAPACITANCE
-  # Repair reads the extraction. The nets that it adds have no parasitics in this session
-  # (EST-0027), and the timing step that follows reads them extracted. On the second trial the
+  # Repair reads the extraction, after the repair on the global routes above. The nets that it adds
+  # have no parasitics in this session (EST-0027), and the step that follows reads them extracted. On the second trial the
   # design step repaired on placement parasitics instead, with every net cut at 120 um: the routed
   # nets between the new buffers detoured to about 2.5 times their length (wire10437, 67.9 fF and
   # 418.5 ps in one stage) and setup went from -108.5 to -280.6 ps (runs/top_trial_2.rst). The repair on
   # the global routes (global_route_repair.tcl, TOP_GRT_REPAIR in flow/top.mk) would leave this step only
   # what the detailed route changed; while it is off, this step meets the global routes' misses too.
+  # An "all" step repairs again, on the extraction of the design step's wiring, and then repairs
+  # timing as a timing step does: on the landed top the design step's new buffers, sized with no wire,
+  # left 203 pins over their limit once routed and extracted, and the timing step after it, which
+  # does not repair slew, 173 (runs/top_rebuild.rst).
   log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
-} elseif {$::env(ECO_REPAIR) eq "timing"} {
+}
+
+if {$::env(ECO_REPAIR) in {all timing}} {
   # SETUP AND HOLD
   # Setup is repaired by sizing alone, which keeps every net and so its extracted parasitics. A new
   # net has none, and the design step's buffers, sized as if their wires were free, were the worst
@@ -348,8 +376,6 @@ if {$::env(ECO_REPAIR) eq "design"} {
     -skip_buffer_removal -skip_gate_cloning -verbose
   log_cmd repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) \
     -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-} else {
-  error "ECO_REPAIR is $::env(ECO_REPAIR), not design or timing"
 }
 
 # LEGALISE
