@@ -108,10 +108,12 @@ TOP_ROUTE_CORES_ARG = $(if $(filter command line,$(origin NUM_CORES)),,NUM_CORES
 
 # The global route's own settings are given here, so that its stamp, not synthesis, counts them.
 # Timing-critical nets are steered to the upper layers, whose resistance is a quarter of M2's.
+# The routed ECO's incremental routes take the same layer choice (global_route_pre.tcl reads it from
+# GLOBAL_ROUTE_ARGS), so the ECO is given TOP_GLOBAL_ROUTE_ARG too.
+TOP_GLOBAL_ROUTE_ARG = 'GLOBAL_ROUTE_ARGS=-congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion \
+	-verbose -resistance_aware -critical_nets_percentage 20'
 TOP_GRT_ARGS = PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/scripts/top/global_route_pre.tcl \
-	POST_GLOBAL_ROUTE_TCL=$(CURDIR)/scripts/top/global_route_post.tcl \
-	'GLOBAL_ROUTE_ARGS=-congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose \
-	-resistance_aware -critical_nets_percentage 20' \
+	POST_GLOBAL_ROUTE_TCL=$(CURDIR)/scripts/top/global_route_post.tcl $(TOP_GLOBAL_ROUTE_ARG) \
 	TOP_GRT_INCREMENTAL_ROUNDS=$(TOP_GRT_INCREMENTAL_ROUNDS) TOP_GRT_SLEW_MARGIN=10 TOP_GRT_SETUP_MARGIN=10 \
 	TOP_GRT_HOLD_MARGIN=12 TOP_GRT_DESIGN_ROUNDS=4 TOP_GRT_REPAIR=$(TOP_GRT_REPAIR) MAX_REPAIR_ANTENNAS_ITER_GRT=
 # The kit has no antenna diode, so the flow's antenna repair after the global route finds nothing to
@@ -157,9 +159,13 @@ $(TOP_BUILD)/results/5_3_fillcell.odb: $(TOP_BUILD)/results/5_1_grt.odb
 # which leaves 4 ps of the plan's 20 for the reroute. Each step's stamp holds its own repair and the
 # arguments, so a step added at the end reruns only itself.
 TOP_ECO_STEPS = design all
+# The ECO's incremental routes were once run without the first route's layer choice, which was given
+# to the global route stage alone: a net that the design step's repair added between the east
+# channel and the strip was routed on M2 to M4 over 257 um, for 153 um between its pins, and took
+# 203.7 ps of wire (runs/top_route_4.rst).
 TOP_ECO_ARGS = ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=12 ECO_CLOCK_SINK_SLEW_PS=60 \
 	ECO_TAP_SPREAD_PS=16 ECO_DRT_ITERATIONS=20 \
-	TOP_GRT_INCREMENTAL_ROUNDS=$(TOP_GRT_INCREMENTAL_ROUNDS)
+	TOP_GRT_INCREMENTAL_ROUNDS=$(TOP_GRT_INCREMENTAL_ROUNDS) $(TOP_GLOBAL_ROUTE_ARG)
 TOP_ECO_SCRIPTS = scripts/top/eco.tcl scripts/extract.tcl scripts/top/clock_common.tcl \
 	scripts/top/global_route_pre.tcl scripts/partition_reports.tcl scripts/top/wire_rc.tcl
 top_eco_input = $(if $(filter 1,$(1)),5_3_fillcell,5_4_eco_$(shell expr $(1) - 1))
@@ -168,7 +174,7 @@ TOP_ECO_LAST = 5_4_eco_$(words $(TOP_ECO_STEPS))
 define top_eco_step
 $$(TOP_BUILD)/stamps/eco_$(1): $$(TOP_BUILD)/results/$(call top_eco_input,$(1)).odb FORCE
 	@mkdir -p $$(dir $$@)
-	@echo 'ECO_REPAIR=$(word $(1),$(TOP_ECO_STEPS)) $$(TOP_ECO_ARGS)' > $$@_args
+	@echo "ECO_REPAIR=$(word $(1),$(TOP_ECO_STEPS)) $$(TOP_ECO_ARGS)" > $$@_args
 	$$(call write_stamp,$$@,$$< $$@_args $$(TOP_ECO_SCRIPTS))
 
 $$(TOP_BUILD)/results/5_4_eco_$(1).odb: $$(TOP_BUILD)/stamps/eco_$(1)
