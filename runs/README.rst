@@ -71,6 +71,11 @@ top_route_3 (mode on)           aec_top     global route      -1019.5   -168.5  
 top_route_3 (mode off)          aec_top     global route      -79.8     -12.97      +4.9  0         \-      \-
 top_route_3 (repair)            aec_top     global route      +3.6      0           +12   0         \-      \-
 top_route_3 (stopped)           aec_top     detailed route    \-        \-          \-    \-        6,366   \-
+shared_closure (step 4, keep)   aec_shared  routed ECO        +7.4      0           +3.5  \-        0       \-
+shared_closure                  aec_shared  sign-off          +7.6      0           +3.7  \-        0       7,938 (\-)
+top_route_4 (first, routed)     aec_top     detailed route    -64.7     -10.48      -2.1  \-        1       \-
+top_route_4 (first, design)     aec_top     routed ECO        -232.0    -13.38      -11   \-        1       \-
+top_route_4 (first, GRT rep.)   aec_top     routed ECO        -124.9    -12.43      -12   \-        1       \-
 ==============================  ==========  ================  ========  ==========  ====  ========  ======  ===================
 
 \* The top's detailed route was stopped in its second pass, after 16,198 router markers in the first.
