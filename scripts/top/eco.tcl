@@ -205,13 +205,16 @@ if {[lsearch -exact {design all timing} $::env(ECO_REPAIR)] < 0} {
 # A net that repair adds has no extracted parasitics in this session, and repair on the extraction alone
 # sized its buffers as if their wires were free (EST-0027): on the rebuilt partitions' first routed top
 # the design step put a BUFx2 on 66.6 fF of a lane's error wire (wire11134, 325.5 ps of slew), and setup
-# went from -64.7 to -232.0 ps once extracted (runs/top_route_4.rst). A design or all step therefore
+# went from -64.7 to -232.0 ps once extracted (runs/top_route_4.rst). A design step therefore
 # repairs slew and capacitance first with every net on its global route, on which the resizer also
 # estimates each net that it adds, and then reads the extraction again. A SPEF read drops the
 # parasitics of every net that the file does not name, so the new nets are without wire from there
 # on; the second repair below meets what only the extraction shows. In a trial session on that top the
 # first repair added 298 buffers, the second 43, and one of the 341 new cells was a BUFx2 or BUFx3.
-if {$::env(ECO_REPAIR) in {design all}} {
+# An all step repairs on the extraction alone: after the design step, the repair on the global routes
+# stopped on RSZ-0074 (net6981, whose global route reached 4 of its 5 pins), and the design step had
+# left 2 pins over their limit.
+if {$::env(ECO_REPAIR) eq "design"} {
   log_cmd estimate_parasitics -global_routing
   log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
   read_spef -corner slow $::env(ECO_EXTRACT_SPEF)
