@@ -17,10 +17,10 @@ Open:
 
 - aec_top, FAIL on the landed build (runs/top_rebuild.rst, on the partitions before their rebuild): 6 router
   markers at the strip's corner with 3 M4 shorts (routing, drc, lvs), setup -11.8 ps, hold -3.8 ps, 173 slew
-  pins, levels. The top on the rebuilt partitions routes globally with no overflow (placer's routability mode
-  off) and meets setup (+3.6 ps) and hold there after the new repair on the global routes, but its detailed
-  route stalled at the strip's two mouths, 6,366 markers after five rounds (143 without the repair), and was
-  stopped (runs/top_route_3.rst).
+  pins, levels. The top on the signed-off partitions was built again from its floorplan through its routed ECO
+  (runs/top_route_4.rst): one marker after the detailed route; after the ECO's design step setup -67.7 ps,
+  hold -18.1 ps at FF, 2 slew pins, taps within 10.6 ps and 21 markers at the strip's east mouth, where the
+  second step's route left more. It was not finished or signed off.
 - Own checks on the landed top: tap spread 24.3 ps against 20 ps, the top's vectorless IR 15.40 mV against
   14.0 mV, flat setup -7.9 ps and flat hold -4.0 ps.
 - The model's ERLE rise, 4.2 dB against 5 dB over 40 frames, beyond the rate of NLMS with 32 weights a bin

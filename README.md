@@ -11,18 +11,18 @@ one shared partition and four copies of a mic-pair lane, 33 SRAMs in all.
 
 The design is described in doc/ (pennyroyal-aec design specification, interface specification, integration
 notes and the design review table). It is **not signed off**. Every level has been through the whole flow, and
-the RTL is frozen. The partitions were rebuilt on the corrected hold mend (runs/shared_closure.rst): the lane
-passes sign-off, and the shared partition is open on slack alone (setup -0.6 ps and hold -2.9 ps at two input
-ports' first registers, 28 groups pass). The top was last built on the partitions before that rebuild
+the RTL is frozen. Both partitions pass sign-off (recorded): the lane, and the shared partition since a fourth
+ECO step repairs its last two input paths and routes only the nets it changes (setup +7.6 ps, hold +3.7 ps,
+runs/shared_closure.rst). The landed top is still the one built on the partitions before their rebuild
 (runs/top_rebuild.rst): it fails on 6 router markers at the strip's corner (3 shorts, which LVS and DRC read
-too) and is open on setup (-11.8 ps), hold (-3.8 ps), slew (173 pins), tap spread and levels. A second trial
-showed the ECO's tap trim meeting the spread while its wire cut made setup worse (runs/top_trial_2.rst). The top
-on the rebuilt partitions now routes globally with no overflow, and a repair on its global routes meets setup
-(+3.6 ps) and hold there with no slew pin over its limit; its detailed route stalled at the strip's two mouths
-(6,366 markers after five rounds, 143 without the repair) and was stopped, so the repair is in the flow but off
-(`TOP_GRT_REPAIR`, runs/top_route_3.rst). Figures in the table name the run
-that made them. The top's picture and figures are those of runs/top_rebuild.rst (scripts of ae20d39),
-and the partitions' those of runs/shared_closure.rst.
+too) and is open on setup (-11.8 ps), hold (-3.8 ps), slew (173 pins), tap spread and levels. The top on the
+signed-off partitions was built again from its floorplan through its routed ECO (runs/top_route_4.rst): its
+detailed route ends with one marker; the ECO's design step, which now repairs on the global routes first and
+routes its nets with the global route's resistance-aware layer choice, took the slew pins from 285 to 2 and
+trimmed the taps to 10.6 ps, and its second step left router markers at the strip's east mouth, so that top has
+not been finished or signed off. Figures in the table name the run that made them. The top's picture and
+figures are those of runs/top_rebuild.rst (scripts of ae20d39), and the partitions' those of
+runs/shared_closure.rst.
 
 Each level runs at a pinned thread count (`CORES_aec_lane` 7, `CORES_aec_shared` 8, `CORES_aec_top` 8 in the
 Makefile, and `TOP_ROUTE_CORES` 14 for the top's routing stages in flow/top.mk), since a flow run repeats
@@ -95,15 +95,15 @@ Closed:
 
 Open (each with its figure in signoff/pending):
 
-* The top has not been built through on the rebuilt partitions. The landed top (runs/top_rebuild.rst) fails on
-  6 router markers at the strip's corner and is open on setup (-11.8 ps), hold (-3.8 ps), slew (173 pins), tap
-  spread (24.3 ps) and its own vectorless IR run (15.40 mV on VDD against 14.0 mV). The top on the rebuilt
-  partitions stopped at global route (648 overflow on M5 and M7 over the shared partition). Without the placer's
-  routability mode a trial routed globally but left 11 markers at the shared partition's corners, where the
-  channels' mouths packed to 44%. On that trial the ECO's tap trim brought the taps within 10.6 ps, while its
-  wire cut took setup from -108.5 to -280.6 ps, since the routed nets between its buffers detour to about 2.5
-  times their length (runs/top_trial_2.rst). Cross-die nets in the channels are the open cause of the top's
-  setup, slew and routing misses.
+* The top. The landed top (runs/top_rebuild.rst, on the partitions before their rebuild) fails on 6 router
+  markers at the strip's corner and is open on setup (-11.8 ps), hold (-3.8 ps), slew (173 pins), tap spread
+  (24.3 ps) and its own vectorless IR run (15.40 mV on VDD against 14.0 mV). The top on the signed-off
+  partitions (runs/top_route_4.rst) routes to one marker; after its ECO's design step it read setup -67.7 ps,
+  hold -18.1 ps at FF (the top's inputs to their first registers), 2 slew pins and taps within 10.6 ps, with
+  21 router markers at the strip's east mouth, where the channel between the shared partition and the east
+  lanes meets the strip; the second step's route left more there. The global route's model of that mouth, and
+  the repair on the global routes that waits on it (`TOP_GRT_REPAIR`), are the open cause of the top's routing
+  misses.
 * The model's ERLE-rise check misses (4.2 dB against 5 dB in 40 frames). The target asks for a faster rate than
   NLMS with 32 weights a bin reaches at any step (floating-point NLMS gains 3.7 dB on the same scene), and neither
   the 0.5 step limit, the normaliser nor the deviation filter's share brings it to 5 dB (runs/model_erle_rise.rst).
