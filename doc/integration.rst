@@ -494,7 +494,7 @@ beside it holds its figure.
      - runs/top_rebuild.rst
    * - ``aec_top:levels``
      - the landed top was signed off on the partitions before their rebuild; both rebuilt partitions pass;
-       the top on them was built again through its routed ECO and not finished
+       the top on them was built again through its routed ECO (148 router markers) and not signed off
      - runs/signoff.csv, runs/shared_closure.rst, runs/top_route_4.rst
    * - ``aec_top-ir-own``
      - 15.40 mV on VDD against 14.0 mV with the partitions loaded (VSS 13.90 mV)

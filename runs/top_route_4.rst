@@ -137,3 +137,30 @@ its extraction::
 
 Against the first build's trials the slew pins fell from 135 (as committed) and 21 (global routes, no
 resistance-aware choice) to 2, and setup moved by 4.1 ps where the trials lost 167.3 and 60.2 ps.
+
+All step (scripts of 8d2f75e, on the design step's extraction): 7 buffers in 10 nets for 10 slew misses, 86
+cells resized for setup (75 of them to a faster threshold voltage, 11 up), 101 hold buffers; 360 cells added,
+resized or moved, 776 nets routed again. Its route took 53 minutes: 421 markers after round 0, 150 after round 2,
+318 after round 6, 148 at the end (75 at x 200 to 210, y 30 to 40 um in the strip, 46 at the east mouth; M4 46,
+M2 32, M3 24, M5 19, M6 13). Its own reading of its extraction::
+
+    slow  max worst    -9.8 ps  total    -169.0 ps  failing endpoints 55
+    slow  min worst    13.8 ps  total       0.0 ps  failing endpoints 0
+    fast  max worst   143.0 ps  total       0.0 ps  failing endpoints 0
+    fast  min worst     5.7 ps  total       0.0 ps  failing endpoints 0
+    slow  pins over their slew or capacitance limit: 0
+    fast  pins over their slew or capacitance limit: 0
+    SRAM clock 483.0 ps, strip registers' mean 509.1 ps (SS)
+
+The flow's final stage then wrote the GDS (runs/aec_top_routed_4.png is this database). Sign-off and the own
+checks were not run on it: the 148 markers fail routing at sign-off as they stand.
+
+Where this leaves the top
+=========================
+
+Against the landed top (runs/top_rebuild.rst: setup -11.8 ps, hold -3.8 ps, 173 slew pins, 6 markers), the
+ECO's own figures on this build are setup -9.8 ps, hold met, no slew pin, and 148 markers. The markers sit at
+the strip's east mouth and in the strip under the shared partition's south edge (x 200 to 210 um); the east
+mouth is where the detailed route of runs/top_route_3.rst stalled once the repair on the global routes had
+put its cells there, and the ECO's 1,427 changed nets (two steps) route there again. The global route's model
+of the strip and its mouths stays the open cause; until it holds, each step that adds cells there costs markers.

@@ -18,9 +18,9 @@ Open:
 - aec_top, FAIL on the landed build (runs/top_rebuild.rst, on the partitions before their rebuild): 6 router
   markers at the strip's corner with 3 M4 shorts (routing, drc, lvs), setup -11.8 ps, hold -3.8 ps, 173 slew
   pins, levels. The top on the signed-off partitions was built again from its floorplan through its routed ECO
-  (runs/top_route_4.rst): one marker after the detailed route; after the ECO's design step setup -67.7 ps,
-  hold -18.1 ps at FF, 2 slew pins, taps within 10.6 ps and 21 markers at the strip's east mouth, where the
-  second step's route left more. It was not finished or signed off.
+  (runs/top_route_4.rst): one marker after the detailed route; after the ECO's two steps setup -9.8 ps, hold
+  +5.7 ps at FF, no slew pin, taps within 10.6 ps, and 148 router markers in the strip and at its east mouth.
+  It was not signed off.
 - Own checks on the landed top: tap spread 24.3 ps against 20 ps, the top's vectorless IR 15.40 mV against
   14.0 mV, flat setup -7.9 ps and flat hold -4.0 ps.
 - The model's ERLE rise, 4.2 dB against 5 dB over 40 frames, beyond the rate of NLMS with 32 weights a bin
