@@ -152,14 +152,30 @@ M2 32, M3 24, M5 19, M6 13). Its own reading of its extraction::
     fast  pins over their slew or capacitance limit: 0
     SRAM clock 483.0 ps, strip registers' mean 509.1 ps (SS)
 
-The flow's final stage then wrote the GDS (runs/aec_top_routed_4.png is this database). Sign-off and the own
-checks were not run on it: the 148 markers fail routing at sign-off as they stand.
+The flow's final stage then wrote the GDS (runs/aec_top_routed_4.png is this database). Sign-off ran on it with
+three groups only, not recorded, in a folder of its own (``signoff run signoff/aec_top.toml --only
+slack,electrical,routing --out build/signoff/aec_top_s11``)::
+
+    FAIL  electrical   13 of 14 items passed, 63 s
+            fail pending/*: nothing fails under the pending row aec_top:electrical: remove the row
+    OPEN  slack        35 of 36 items passed, 64 s
+            fail setup/func/SS: -0.009816 ns (at least 0), u_errsum.error_i[187]$_DFFE_PP_/QN to
+            u_egress.entry[610]$_DFFE_PP_/D; 56 of 8277 endpoints miss, by 0.1822 ns in all
+    OPEN  routing      5 of 6 items passed, 199 s
+            fail rules/Metal_Spacing/M3: 1 in .../routing/violations.txt: VDD and _03007_ at 326.698 36.450 um
+    figures: wire_length_um=4.5428e+05 period_ns=0.889 setup_slack_ns=-0.009816 hold_slack_ns=0.000765
+
+Sign-off's own routing check reads one spacing fault, an M3 wire of ``_03007_`` beside a VDD shape at the
+east mouth, where the router's report lists 148 markers of its own rules; no pin is over its slew or
+capacitance limit; setup misses by 9.8 ps on 56 endpoints (TNS -182.2 ps) and hold is met by 0.8 ps. The
+groups not run here (drc, lvs, ir, clocks and the rest) and the own checks have not been run on this build.
 
 Where this leaves the top
 =========================
 
-Against the landed top (runs/top_rebuild.rst: setup -11.8 ps, hold -3.8 ps, 173 slew pins, 6 markers), the
-ECO's own figures on this build are setup -9.8 ps, hold met, no slew pin, and 148 markers. The markers sit at
+Against the landed top (runs/top_rebuild.rst: setup -11.8 ps, hold -3.8 ps, 173 slew pins, 6 markers), this
+build reads at sign-off setup -9.8 ps, hold +0.8 ps, no slew pin and one spacing fault; the router lists 148
+markers. The markers sit at
 the strip's east mouth and in the strip under the shared partition's south edge (x 200 to 210 um); the east
 mouth is where the detailed route of runs/top_route_3.rst stalled once the repair on the global routes had
 put its cells there, and the ECO's 1,427 changed nets (two steps) route there again. The global route's model

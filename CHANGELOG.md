@@ -19,8 +19,9 @@ Open:
   markers at the strip's corner with 3 M4 shorts (routing, drc, lvs), setup -11.8 ps, hold -3.8 ps, 173 slew
   pins, levels. The top on the signed-off partitions was built again from its floorplan through its routed ECO
   (runs/top_route_4.rst): one marker after the detailed route; after the ECO's two steps setup -9.8 ps, hold
-  +5.7 ps at FF, no slew pin, taps within 10.6 ps, and 148 router markers in the strip and at its east mouth.
-  It was not signed off.
+  +5.7 ps at FF, no slew pin, taps within 10.6 ps, and 148 router markers in the strip and at its east mouth;
+  sign-off's slack, electrical and routing groups alone: setup -9.8 ps, hold +0.8 ps, no slew pin, one M3
+  spacing fault. It was not signed off in full.
 - Own checks on the landed top: tap spread 24.3 ps against 20 ps, the top's vectorless IR 15.40 mV against
   14.0 mV, flat setup -7.9 ps and flat hold -4.0 ps.
 - The model's ERLE rise, 4.2 dB against 5 dB over 40 frames, beyond the rate of NLMS with 32 weights a bin

@@ -19,9 +19,10 @@ too) and is open on setup (-11.8 ps), hold (-3.8 ps), slew (173 pins), tap sprea
 signed-off partitions was built again from its floorplan through its routed ECO (runs/top_route_4.rst): its
 detailed route ends with one marker; the ECO's design step, which now repairs on the global routes first and
 routes its nets with the global route's resistance-aware layer choice, took the slew pins from 285 to 2 and
-trimmed the taps to 10.6 ps; after its second step it read setup -9.8 ps, hold met and no slew pin in its own
-extraction, with 148 router markers in the strip and at its east mouth, so that top has not been signed off
-(its picture is runs/aec_top_routed_4.png). Figures in the table name the run that made them. The top's picture and
+trimmed the taps to 10.6 ps. A sign-off run of three groups on it (not recorded) reads setup -9.8 ps on 56
+endpoints, hold +0.8 ps, no slew pin and one M3 spacing fault at the strip's east mouth, where the router lists
+148 markers of its own; the other groups and the own checks have not run on it (its picture is
+runs/aec_top_routed_4.png). Figures in the table name the run that made them. The top's picture and
 figures are those of runs/top_rebuild.rst (scripts of ae20d39), and the partitions' those of
 runs/shared_closure.rst.
 
@@ -102,7 +103,8 @@ Open (each with its figure in signoff/pending):
   partitions (runs/top_route_4.rst) routes to one marker; after its ECO's two steps it read setup -9.8 ps
   (55 endpoints), hold +5.7 ps at FF and no slew pin, with taps trimmed to 10.6 ps, and 148 router markers in
   the strip and at its east mouth, where the channel between the shared partition and the east lanes meets
-  the strip. It was not signed off. The global route's model of that mouth, and
+  the strip; sign-off's slack, electrical and routing groups read setup -9.8 ps, hold +0.8 ps, no slew pin and
+  one M3 spacing fault there. It was not signed off in full. The global route's model of that mouth, and
   the repair on the global routes that waits on it (`TOP_GRT_REPAIR`), are the open cause of the top's routing
   misses.
 * The model's ERLE-rise check misses (4.2 dB against 5 dB in 40 frames). The target asks for a faster rate than
