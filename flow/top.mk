@@ -158,7 +158,7 @@ $(TOP_BUILD)/results/5_3_fillcell.odb: $(TOP_BUILD)/results/5_1_grt.odb
 # ECO_TAP_SPREAD_PS ahead of the latest,
 # which leaves 4 ps of the plan's 20 for the reroute. Each step's stamp holds its own repair and the
 # arguments, so a step added at the end reruns only itself.
-TOP_ECO_STEPS = design all
+TOP_ECO_STEPS = design all keep
 # The ECO's incremental routes were once run without the first route's layer choice, which was given
 # to the global route stage alone: a net that the design step's repair added between the east
 # channel and the strip was routed on M2 to M4 over 257 um, for 153 um between its pins, and took
@@ -168,21 +168,54 @@ TOP_ECO_ARGS = ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=12 ECO_CLO
 	TOP_GRT_INCREMENTAL_ROUNDS=$(TOP_GRT_INCREMENTAL_ROUNDS) $(TOP_GLOBAL_ROUTE_ARG)
 TOP_ECO_SCRIPTS = scripts/top/eco.tcl scripts/extract.tcl scripts/top/clock_common.tcl \
 	scripts/top/global_route_pre.tcl scripts/partition_reports.tcl scripts/top/wire_rc.tcl
+# A step "keep" runs scripts/top/eco_keep.tcl, which its stamp counts too; the other steps' stamps
+# count the same files as before it was added.
+top_eco_script = $(if $(filter keep,$(1)),scripts/top/eco_keep.tcl,scripts/top/eco.tcl)
+# A keep step's hold repair is the hold mend of scripts/top/eco_keep.tcl: every endpoint under 12 ps
+# at either corner, the ECO's hold margin, gets BUFx2 cells on its own pin up to that margin, at
+# 10 ps of hold and 55 ps of setup a cell, the partitions' figures (designs/partition_eco.mk). Its
+# arguments join the keep step's alone, so the other steps' stamps stay as they were.
+TOP_ECO_KEEP_ARGS = ECO_HOLD_MEND_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_MEND_BELOW=12 ECO_HOLD_MEND_MARGIN=12 \
+	ECO_HOLD_MEND_GAIN_PS=10 ECO_HOLD_MEND_SETUP_PS=55
+top_eco_step_args = $(TOP_ECO_ARGS)$(if $(filter keep,$(1)), $(TOP_ECO_KEEP_ARGS))
+top_eco_step_scripts = $(TOP_ECO_SCRIPTS) $(filter scripts/top/eco_keep.tcl,$(call top_eco_script,$(1)))
 top_eco_input = $(if $(filter 1,$(1)),5_3_fillcell,5_4_eco_$(shell expr $(1) - 1))
 TOP_ECO_LAST = 5_4_eco_$(words $(TOP_ECO_STEPS))
 
 define top_eco_step
 $$(TOP_BUILD)/stamps/eco_$(1): $$(TOP_BUILD)/results/$(call top_eco_input,$(1)).odb FORCE
 	@mkdir -p $$(dir $$@)
-	@echo "ECO_REPAIR=$(word $(1),$(TOP_ECO_STEPS)) $$(TOP_ECO_ARGS)" > $$@_args
-	$$(call write_stamp,$$@,$$< $$@_args $$(TOP_ECO_SCRIPTS))
+	@echo "ECO_REPAIR=$(word $(1),$(TOP_ECO_STEPS)) $$(call top_eco_step_args,$(word $(1),$(TOP_ECO_STEPS)))" > $$@_args
+	$$(call write_stamp,$$@,$$< $$@_args $$(call top_eco_step_scripts,$(word $(1),$(TOP_ECO_STEPS))))
 
 $$(TOP_BUILD)/results/5_4_eco_$(1).odb: $$(TOP_BUILD)/stamps/eco_$(1)
-	$$(orfs_top) $$(TOP_ROUTE_CORES_ARG) $$(TOP_ECO_ARGS) ECO_INPUT=$(call top_eco_input,$(1)) ECO_OUTPUT=5_4_eco_$(1) \
-	  ECO_REPAIR=$(word $(1),$(TOP_ECO_STEPS)) run RUN_SCRIPT=$$(CURDIR)/scripts/top/eco.tcl \
+	$$(orfs_top) $$(TOP_ROUTE_CORES_ARG) $$(call top_eco_step_args,$(word $(1),$(TOP_ECO_STEPS))) ECO_INPUT=$(call top_eco_input,$(1)) ECO_OUTPUT=5_4_eco_$(1) \
+	  ECO_REPAIR=$(word $(1),$(TOP_ECO_STEPS)) run RUN_SCRIPT=$$(CURDIR)/$(call top_eco_script,$(word $(1),$(TOP_ECO_STEPS))) \
 	  RUN_LOG_NAME_STEM=5_4_eco_$(1)
 endef
 $(foreach step,$(shell seq $(words $(TOP_ECO_STEPS))),$(eval $(call top_eco_step,$(step))))
+
+# TOP ECO BAD INPUTS
+# Each case under tests/cases/top_eco_* runs a top ECO step with its args on the top's database that
+# its file input names (a stem under the top's results) and must stop with the message in its expect
+# file. It writes into a folder of its own, so the top's results are left alone.
+TOP_ECO_CASES = $(notdir $(wildcard tests/cases/top_eco_*))
+.PHONY: test-top-eco $(addprefix top-eco-case-,$(TOP_ECO_CASES))
+test-top-eco: $(addprefix top-eco-case-,$(TOP_ECO_CASES))
+$(addprefix top-eco-case-,$(TOP_ECO_CASES)): top-eco-case-%:
+	rm -rf $(BUILD)/top_eco_cases/$*
+	mkdir -p $(BUILD)/top_eco_cases/$*/results
+	input=$$(cat tests/cases/$*/input); test -f $(TOP_BUILD)/results/$$input.odb \
+	  || { echo "$*: missing input $(TOP_BUILD)/results/$$input.odb"; exit 1; }; \
+	ln -s $(abspath $(TOP_BUILD))/results/$$input.odb $(BUILD)/top_eco_cases/$*/results/
+	if $(orfs_top) $(TOP_ECO_ARGS) $(TOP_ECO_KEEP_ARGS) ECO_INPUT=$$(cat tests/cases/$*/input) ECO_OUTPUT=eco_case \
+	    run RUN_LOG_NAME_STEM=eco RESULTS_DIR=$(abspath $(BUILD))/top_eco_cases/$*/results \
+	    LOG_DIR=$(abspath $(BUILD))/top_eco_cases/$* REPORTS_DIR=$(abspath $(BUILD))/top_eco_cases/$* \
+	    OBJECTS_DIR=$(abspath $(BUILD))/top_eco_cases/$* $$(cat tests/cases/$*/args) > /dev/null 2>&1; then \
+	  echo "$*: the ECO passed a bad input"; exit 1; fi
+	if grep -qF "$$(cat tests/cases/$*/expect)" $(BUILD)/top_eco_cases/$*/eco.log; then \
+	  echo "$*: failed as it must"; \
+	else echo "$*: failed, but not as expected (see $(BUILD)/top_eco_cases/$*/eco.log)"; exit 1; fi
 
 $(TOP_BUILD)/results/5_route.odb: $(TOP_BUILD)/results/$(TOP_ECO_LAST).odb
 	cp $< $@
