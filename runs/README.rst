@@ -79,6 +79,9 @@ top_route_4 (first, GRT rep.)   aec_top     routed ECO        -124.9    -12.43  
 top_route_4 (as routed)         aec_top     detailed route    -63.6     -12.39      -15   \-        1       \-
 top_route_4 (design step)       aec_top     routed ECO        -67.7     -13.13      -18   \-        21      \-
 top_route_4 (all step)          aec_top     routed ECO        -9.8      -0.17       +5.7  \-        148     \-
+top_route_4 (keep, first run)   aec_top     routed ECO        -13.8     -0.02       +12   \-        0       \-
+top_route_4 (keep step)         aec_top     routed ECO        +3.0      0           +12   \-        0       \-
+top_route_4                     aec_top     sign-off          +1.0      0           +5.7  \-        0       3,887 (\-)
 ==============================  ==========  ================  ========  ==========  ====  ========  ======  ===================
 
 \* The top's detailed route was stopped in its second pass, after 16,198 router markers in the first.
@@ -111,5 +114,5 @@ registers. reset_gate_starts.rst holds the reset runs on the partitions' gate ne
 starts. shared_closure.rst holds both partitions rebuilt from their tree step for the last slack and
 their sign-off, top_trial.rst the top built again on the previous partitions to judge the fixes for its
 markers, hold, taps and ECO, top_wire_rc.rst the top's wire figures fitted to its routed extraction,
-top_route_3.rst the top on the rebuilt partitions through global route, its repair there and a stopped detailed route, top_route_4.rst the top on the signed-off partitions through its routed ECO (aec_top_routed_4.png), floorplan_rows.rst the shared partition's floorplan rows, ir_levels.rst the IR figures across the levels, and
+top_route_3.rst the top on the rebuilt partitions through global route, its repair there and a stopped detailed route, top_route_4.rst the top on the signed-off partitions through its routed ECO's three steps to its sign-off (aec_top_routed_4.png after two steps, aec_top_routed.png after the third), floorplan_rows.rst the shared partition's floorplan rows, ir_levels.rst the IR figures across the levels, and
 power.rst the clock-gate check and the power figures.

@@ -170,8 +170,138 @@ east mouth, where the router's report lists 148 markers of its own rules; no pin
 capacitance limit; setup misses by 9.8 ps on 56 endpoints (TNS -182.2 ps) and hold is met by 0.8 ps. The
 groups not run here (drc, lvs, ir, clocks and the rest) and the own checks have not been run on this build.
 
+Third ECO step: keep
+====================
+
+``TOP_ECO_STEPS = design all keep`` (425a625). The step (scripts/top/eco_keep.tcl) runs on the all step's
+database; the first two steps' stamps did not change, so only it ran, then the final stage. Three parts:
+
+- East mouth. The M5 strap pair at x 326.40 (VSS) and 326.59 um (VDD), 1.1 um past the shared partition's
+  east edge, had an M2-to-M5 via stack on every rail; sign-off's one routing fault was the M3 pad of one of
+  them. The step removes the stacks of that pair in the rows from 8 um under to 6 um over the partition's
+  south edge (x 325.26 to 327.26, y 29.10 to 43.10 um): 26 a rail of each of VIA23, VIA34, VIA45 and the M3
+  pad, 208 shapes. The straps, their M6 vias and the rails stay.
+- Repair on the all step's extraction: setup by sizing (21 cells, 20 of them threshold-voltage swaps), then
+  hold. A cell that only changed flavour in place keeps its wiring, since its pin shapes are the same.
+- Route of the changed nets only, and the supply pins of the dont_touch tap delay buffers tied to their rails
+  (global_connect skips dont_touch cells; sign-off's grid check had found their 8 pins on no net, and its ir
+  run could not count their current).
+
+First run, with repair_timing -hold after the sizing: 3 hold buffers, then 1 more after the sizing; its
+session read setup +10.2 ps; 15 nets routed again, 311 markers after round 0 and none after round 3.
+Its own extraction then read::
+
+    slow  max worst   -13.8 ps  total     -21.8 ps  failing endpoints 2
+
+The two paths start at ``s_axis_tuser[1]``: repair had put a hold buffer (``hold11581``) on the input's
+own net for ``u_ingress.beat_user[1]`` (+6.7 ps at FF), and the same net feeds
+``u_ingress.count_sync_error``, whose setup was at its margin. The new buffer's net had no parasitics in the
+session (EST-0027). The step now mends hold by delay cells on the endpoints' own pins (the partitions' hold
+mend, BUFx2 at 10 ps of hold and 55 ps of setup a cell, up to 12 ps): ``u_ingress.beat_user[1]/D`` (6.7 ps)
+and ``u_stepsize.u_power.u_ram/addr_in[6]`` (11.4 ps) got one cell each; ``u_ingress.beat_data[13]/D``
+(11.5 ps) got none, since its setup slack (38.3 ps) left room for none. The run: 23 cells added, resized or
+moved, 12 nets routed again, 410 markers after round 0, 20, 18, 7, 7, then 0 after round 5; the route took
+13 minutes and the step 15. Its own reading::
+
+    before  slow  max worst    -9.8 ps  total    -169.9 ps  failing endpoints 55
+            fast  min worst     6.7 ps
+    session slow  max worst    10.2 ps     fast  min worst    11.5 ps
+    after   slow  max worst     3.0 ps  total       0.0 ps  failing endpoints 0
+            slow  min worst    15.1 ps
+            fast  max worst   138.7 ps
+            fast  min worst    12.0 ps
+            pins over their slew or capacitance limit: 0 at SS, 0 at FF
+            taps at SS: u_lane0 227.5, u_lane1 228.0, u_lane2 236.2, u_lane3 227.2, u_shared 232.2 ps
+            (spread 9.1 ps)
+
+``make test-top-eco`` runs the step on its own output (tests/cases/top_eco_keep_twice), which has no stack
+left in the mouth; it stopped with "no supply via stack in the east mouth", as it must.
+
+Sign-off
+--------
+
+First the groups that had failed, in a folder of their own (``--only
+slack,routing,grid,ir,electrical,clocks,power --out build/signoff/aec_top_s12b``): all passed but for the
+pending rows aec_top:slack, aec_top:electrical and aec_top:routing, under which nothing failed. A full run
+on the build before this step (``--out build/signoff/aec_top_s12a``) had also passed lvs, drc and levels but
+for their pending rows. The six aec_top:* rows were removed, and sign-off ran in full with ``--record``::
+
+    PASS  grid         7 of 7 items passed, 31 s
+    PASS  electrical   13 of 13 items passed, 63 s
+    PASS  slack        36 of 36 items passed, 64 s
+    PASS  routing      6 of 6 items passed, 197 s
+    PASS  ir           2 of 2 items passed, 569 s
+    PASS  lvs          7 of 7 items passed, 1167 s
+    PASS  drc          3 of 3 items passed, 1857 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    figures: cell_area_um2=3887.3 wire_length_um=4.5435e+05 power_mw=252.19 period_ns=0.889
+      setup_slack_ns=0.000994 hold_slack_ns=0.005744
+    SIGNOFF PASS aec_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+Sign-off's ir run (the workload's power, the bumps as sources) reads 6.31 mV on VDD (0.90%) and 7.13 mV on
+VSS (1.02%), worst at ``clkbuf_3_0_0_clk_leaf_east`` at (335.6, 147.2) um in the east channel.
+
+Own checks on this build
+------------------------
+
+``make checks CHECK_OUT=build/checks_s12b``, ``make ir-aec_top``, ``make ir-stack`` and ``make
+scan-shift-aec_top SCAN_STAGE=6_final``:
+
+==========================  ======================================================  ==========  ======
+check                       figure                                                  limit       result
+==========================  ======================================================  ==========  ======
+flat setup, func, SS        -22.3 ps at ``u_ingress.beat_data[20]/D``, TNS -462.6   0           FAIL
+flat hold, func, SS / FF    +19.0 / +8.6 ps                                         0           PASS
+flat setup, shift, SS / FF  +4.6 ps at ``m_axis_tvalid`` / +143.0 ps                0           PASS
+flat hold, shift, SS / FF   +31.9 / +6.5 ps (``u_ingress.beat_data[13]/D`` at FF)   0           PASS
+cross-partition hold        +19.0 ps at SS, +19.7 ps at FF (func)                   0           PASS
+clock insertion             561.2 ps at a shared partition SRAM's clock pin          595 ps      PASS
+skew                        108.1 ps, from 453.0 ps at ``u_egress.entry[709]``      100 ps      FAIL
+tap spread at SS            9.1 ps                                                  20 ps       PASS
+hold buffers                2.21% lane, 1.12% shared, 1.08% top                     10%         PASS
+SLVT share                  10.5% lane, 17.5% shared, 7.1% top                      25%         PASS
+utilization                 54.0% lane, 53.6% shared                                plan        PASS
+top IR, own run             30.20 mV VDD, 32.90 mV VSS (vectorless, SS)             14.0 mV     FAIL
+IR stacked                  30.18 mV VDD, 32.91 mV VSS, at the top's own rows       21.0 mV     FAIL
+scan shift                  16 of 16 chains shift through                           all         PASS
+==========================  ======================================================  ==========  ======
+
+Flat setup. Every failing endpoint is an input path into ``u_ingress`` (``s_axis_tvalid`` through its
+enable tree to ``beat_data[*]``, ``s_axis_tuser`` to ``count_sync_error`` and ``frame_early``). The port
+budgets count from the mean clock arrival at the registers (``at_mean_arrival``). Flat, the mean is over
+24,796 flops, most of them in the partitions, and the reference register chosen is
+``u_lane1/refs[1][85]`` at 524.5 ps (SS, late); at the top, where the partitions are their timing views,
+sign-off's reference is ``u_egress.entry[96]`` at 500.9 ps. The same path therefore reads 23.6 ps worse
+flat: ``s_axis_tuser[2]`` to ``count_sync_error`` read -9.8 ps at sign-off and -33.4 ps flat on the build
+before this step. The top's own leaves sit ahead of the partitions' registers (SS late: strip mean 508.8
+ps, west 514.8, east 479.0 with its earliest at 453.0; partition taps 227 to 236 ps plus their own trees of
+about 290 ps). The sizing in this step took the flat figure from -33.4 to -22.3 ps.
+
+Skew. The same cause: the east leaf's earliest registers (453.0 ps) against the shared partition's SRAMs
+(561.2 ps, ``u_shared/g_weight[2].u_weight.u_ram/clk``). On the build before this step it read 109.0 ps.
+
+The top's own IR. On the all step's database, before the stacks came out, the same run read 15.90 mV on
+VDD at (321.8, 32.1) um (``clk_arm_east_buffer``) and 21.00 mV on VSS at (335.4, 39.4) um (a scratch run
+with ``make ir-aec_top``'s command on ``5_4_eco_2.odb``). With the stacks out, the worst points are the
+mouth's rows: VDD 30.20 mV at (325.2, 33.8) um, VSS 32.90 mV at (326.7, 39.4) um, where the M1 and M2 rails
+are fed only from the strap pairs at x 315.7 and 331.9 um. The run loads the top's own cells vectorless at
+SS and takes every M9 pin as a source; sign-off's run with the workload and the bumps reads 0.90% and
+1.02%. The mouth's stacks were the routing fault's cause and are the own IR's: the grid needs another feed
+for those rows that keeps M3 and M4 free at the corner.
+
+Not done on this build: the hand-off views and reports (``make handoff``, budgets, clock and power
+reports) and a build from a clean checkout.
+
 Where this leaves the top
 =========================
+
+After the third step the top passes sign-off (recorded in runs/signoff.csv), on partitions that pass
+theirs. The own checks that miss are the flat port budgets (-22.3 ps), the skew (108.1 ps) and the top's
+own IR (30.20 mV), the last made worse by the mouth's stack removal; see "Own checks on this build".
+
+Before the third step
+---------------------
 
 Against the landed top (runs/top_rebuild.rst: setup -11.8 ps, hold -3.8 ps, 173 slew pins, 6 markers), this
 build reads at sign-off setup -9.8 ps, hold +0.8 ps, no slew pin and one spacing fault; the router lists 148

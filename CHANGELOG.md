@@ -2,9 +2,9 @@
 
 ## Unreleased
 
-Release 1.0 is not tagged: `signoff run --release` needs every level at SIGNOFF PASS with nothing on the
-pending list, and only the lane and the shared partition are there. What stands at this commit, each open
-item with its figure and its cause (signoff/pending holds the rows):
+Release 1.0 is not tagged: every level passes sign-off, but three own checks miss on the signed-off build
+and the levels were not built from one clean checkout. What stands at this commit, each open item with its
+figure and its cause (signoff/pending holds the rows):
 
 Signed off:
 
@@ -12,24 +12,30 @@ Signed off:
   +2.3 ps at SS, hold +8.6 ps at FF, die area at its goal of 21,682 um2 (runs/shared_closure.rst).
 - aec_shared, SIGNOFF PASS at its final outline (169.02 x 282.15 um), recorded in runs/signoff.csv: setup
   +7.6 ps at SS, hold +3.7 ps at FF, die area at its goal of 47,689 um2 (runs/shared_closure.rst).
+- aec_top, SIGNOFF PASS on the signed-off partitions, recorded in runs/signoff.csv: setup +1.0 ps at SS, hold
+  +5.7 ps at FF, no router marker, routing, drc and lvs clean, ir 0.90% and 1.02% with the workload, die area
+  at its goal of 154,860 um2 (runs/top_route_4.rst).
 
 Open:
 
-- aec_top, FAIL on the landed build (runs/top_rebuild.rst, on the partitions before their rebuild): 6 router
-  markers at the strip's corner with 3 M4 shorts (routing, drc, lvs), setup -11.8 ps, hold -3.8 ps, 173 slew
-  pins, levels. The top on the signed-off partitions was built again from its floorplan through its routed ECO
-  (runs/top_route_4.rst): one marker after the detailed route; after the ECO's two steps setup -9.8 ps, hold
-  +5.7 ps at FF, no slew pin, taps within 10.6 ps, and 148 router markers in the strip and at its east mouth;
-  sign-off's slack, electrical and routing groups alone: setup -9.8 ps, hold +0.8 ps, no slew pin, one M3
-  spacing fault. It was not signed off in full.
-- Own checks on the landed top: tap spread 24.3 ps against 20 ps, the top's vectorless IR 15.40 mV against
-  14.0 mV, flat setup -7.9 ps and flat hold -4.0 ps.
+- Flat setup -22.3 ps at SS on the top's input paths: flat, the port budgets' mean clock arrival is a lane
+  register 23.6 ps later than the top's reference, since the top's leaves sit ahead of the partitions'
+  registers.
+- Flat skew 108.1 ps against 100 ps: the top's east leaf (from 453.0 ps) against the shared partition's
+  SRAMs (561.2 ps).
+- The top's own vectorless IR, 30.20 mV VDD and 32.90 mV VSS against 14.0 mV, and the stacked drop at the
+  top's rows (30.18 and 32.91 mV against 21.0 mV): the east mouth's via stacks that the keep step removed fed
+  those rows (15.90 and 21.00 mV before).
 - The model's ERLE rise, 4.2 dB against 5 dB over 40 frames, beyond the rate of NLMS with 32 weights a bin
   (runs/model_erle_rise.rst).
 - Review row L8 has no bench run.
 
 Added since the last landing:
 
+- The top's third routed ECO step `keep` (scripts/top/eco_keep.tcl): the east mouth's supply via stacks out,
+  setup by sizing (a cell that only changes flavour keeps its wiring), hold by delay cells on the endpoints'
+  own pins, only the changed nets routed again, and the supply pins of dont_touch cells tied. Its bad input:
+  `make test-top-eco`.
 - A partition ECO step `keep` (scripts/eco_keep.tcl): setup by sizing, hold and the hold mend, with only the
   nets that it changes routed again over the kept wiring. It is the shared partition's fourth step.
 - The top's routed ECO runs a design step and then an `all` step, which repairs slew and capacitance again on

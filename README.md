@@ -10,21 +10,14 @@ one shared partition and four copies of a mic-pair lane, 33 SRAMs in all.
 ![routed top level](runs/aec_top_routed.png)
 
 The design is described in doc/ (pennyroyal-aec design specification, interface specification, integration
-notes and the design review table). It is **not signed off**. Every level has been through the whole flow, and
-the RTL is frozen. Both partitions pass sign-off (recorded): the lane, and the shared partition since a fourth
-ECO step repairs its last two input paths and routes only the nets it changes (setup +7.6 ps, hold +3.7 ps,
-runs/shared_closure.rst). The landed top is still the one built on the partitions before their rebuild
-(runs/top_rebuild.rst): it fails on 6 router markers at the strip's corner (3 shorts, which LVS and DRC read
-too) and is open on setup (-11.8 ps), hold (-3.8 ps), slew (173 pins), tap spread and levels. The top on the
-signed-off partitions was built again from its floorplan through its routed ECO (runs/top_route_4.rst): its
-detailed route ends with one marker; the ECO's design step, which now repairs on the global routes first and
-routes its nets with the global route's resistance-aware layer choice, took the slew pins from 285 to 2 and
-trimmed the taps to 10.6 ps. A sign-off run of three groups on it (not recorded) reads setup -9.8 ps on 56
-endpoints, hold +0.8 ps, no slew pin and one M3 spacing fault at the strip's east mouth, where the router lists
-148 markers of its own; the other groups and the own checks have not run on it (its picture is
-runs/aec_top_routed_4.png). Figures in the table name the run that made them. The top's picture and
-figures are those of runs/top_rebuild.rst (scripts of ae20d39), and the partitions' those of
-runs/shared_closure.rst.
+notes and the design review table). **All three levels pass sign-off** (SIGNOFF PASS, recorded in
+runs/signoff.csv): the lane and the shared partition (runs/shared_closure.rst), and the top on them, built from
+its floorplan and through three routed ECO steps (runs/top_route_4.rst, scripts of 425a625): setup +1.0 ps at
+SS, hold +5.7 ps at FF, no router marker, no DRC or LVS fault. The block is **not fully signed off**: three own
+checks miss on that build, the flat port budgets (setup -22.3 ps on the top's input paths), the flat skew
+(108.1 ps) and the top's own vectorless IR run (30.20 mV against 14.0 mV, which the ECO's removal of the
+east mouth's supply via stacks doubled), and the levels were not built from one clean checkout. Figures in the
+table name the run that made them; the top's picture is that build's.
 
 Each level runs at a pinned thread count (`CORES_aec_lane` 7, `CORES_aec_shared` 8, `CORES_aec_top` 8 in the
 Makefile, and `TOP_ROUTE_CORES` 14 for the top's routing stages in flow/top.mk), since a flow run repeats
@@ -48,23 +41,23 @@ exactly only at one count; the two partitions are built side by side, and the to
 | cells after synthesis, aec_lane (estimate 19,000) | 57,000 (1.5 x 38,000) | 37,400 | build log, synth_stat |
 | cells after synthesis, aec_shared (estimate 22,000) | 66,000 (1.5 x 44,000) | 58,884 | build log, synth_stat |
 | cells after synthesis, aec_top own (estimate 12,000) | 36,000 (1.5 x 24,000) | 23,401 | build log, synth_stat |
-| scan chains | 16 at the top, every chain shifts | 16 of 16 shift through (final netlists, ECO'd top on the rebuilt partitions) | runs/top_rebuild.rst, `make scan-shift-aec_top` |
-| H-tree tap spread at SS | 20 ps | 24.3 ps routed after the top's ECO (lane 2 at 220.6 ps, lane 1 at 196.2 ps), not met | runs/top_rebuild.rst, `make checks` |
+| scan chains | 16 at the top, every chain shifts | 16 of 16 shift through (final netlists of the signed-off levels) | runs/top_route_4.rst, `make scan-shift-aec_top` |
+| H-tree tap spread at SS | 20 ps | 9.1 ps routed (u_lane0 227.5, u_lane1 228.0, u_lane2 236.2, u_lane3 227.2, u_shared 232.3 ps) | runs/top_route_4.rst, `make checks` |
 | partition tree latency | 280 ps within 15 ps | routed means 272.6 ps (lane), 291.1 ps (shared) | runs/partition_rebuild.rst, reports/6_final_insertion.rpt |
-| clock insertion, flat, derated | 595 ps | 526.4 ps on the final netlists and parasitics | runs/top_rebuild.rst, `make checks` |
-| skew, flat | 100 ps | 85.6 ps (a lane SRAM at 440.8 ps to a lane register at 526.4 ps) | runs/top_rebuild.rst, `make checks` |
-| hold-buffer area | under 10% of cell area | 2.21% lane, 1.12% shared, 1.39% top | runs/shared_closure.rst, runs/top_rebuild.rst, `make checks` |
-| SLVT share | 25% of cells | 10.5% lane, 17.5% shared, 6.5% top | runs/shared_closure.rst, runs/top_rebuild.rst, `make checks` |
+| clock insertion, flat, derated | 595 ps | 561.2 ps (a shared partition SRAM) on the final netlists and parasitics | runs/top_route_4.rst, `make checks` |
+| skew, flat | 100 ps | 108.1 ps (the top's east leaf at 453.0 ps to a shared partition SRAM at 561.2 ps), not met | runs/top_route_4.rst, `make checks` |
+| hold-buffer area | under 10% of cell area | 2.21% lane, 1.12% shared, 1.08% top | runs/top_route_4.rst, `make checks` |
+| SLVT share | 25% of cells | 10.5% lane, 17.5% shared, 7.1% top | runs/top_route_4.rst, `make checks` |
 | utilization after routing | plan 54% lane, 52% shared, within 3 points | 54.0% lane, 53.6% shared | runs/shared_closure.rst, `make check-utilization` |
-| flat timing, final netlists and parasitics | setup and hold met | setup -7.9 ps at SS inside the shared partition; hold -4.0 ps at FF in the shift mode at u_ingress.beat_valid; cross-partition hold +12.6 ps | runs/top_rebuild.rst, `make checks` |
-| top IR, own run with partition loads | 14.0 mV a rail | 15.40 mV VDD (not met), 13.90 mV VSS, vectorless | runs/top_rebuild.rst, runs/ir_levels.rst, `make ir-aec_top` |
-| IR stacked, top plus partition | 21.0 mV (3%) a rail | 15.42 mV VDD, 13.87 mV VSS | runs/ir_levels.rst, `make ir-stack` |
+| flat timing, final netlists and parasitics | setup and hold met | setup -22.3 ps at SS in func on the top's input paths (the flat mean clock arrival is 23.6 ps later than the top's), not met; hold met in both modes (worst +6.5 ps at FF, shift); cross-partition hold +19.0 ps | runs/top_route_4.rst, `make checks` |
+| top IR, own run with partition loads | 14.0 mV a rail | 30.20 mV VDD, 32.90 mV VSS, vectorless, at the east mouth's rows (15.90 and 21.00 mV before the keep step), not met; sign-off's ir with the workload 0.90% and 1.02% | runs/top_route_4.rst, `make ir-aec_top` |
+| IR stacked, top plus partition | 21.0 mV (3%) a rail | 30.18 mV VDD, 32.91 mV VSS at the top's own rows (the own IR run above), not met; 3.78 to 5.09 mV at every partition copy | runs/top_route_4.rst, `make ir-stack` |
 | lane IR, workload from its pins | 7.0 mV (1%) | 3.52 mV VDD, 3.18 mV VSS (the flow's vectorless 24.1 mV at 0.63 V is not this figure) | runs/ir_levels.rst |
-| top routed | no DRC, timing met | 6 router markers (3 M4 shorts) at the shared partition's east edge after the routed ECO, setup -11.8 ps at SS (6 endpoints, TNS -43.9 ps) | runs/top_rebuild.rst |
+| top routed | no DRC, timing met | 0 router markers after the third ECO step; its own extraction reads setup +3.0 ps at SS, hold +12.0 ps at FF, no slew pin | runs/top_route_4.rst |
 | aec_lane routed and repaired | no DRC, timing met | 0 DRC, setup +2.3 ps at SS, hold +8.6 ps, no slew miss (142.128 x 152.55 um) | runs/shared_closure.rst, `make signoff-aec_lane` |
 | sign-off, aec_lane | SIGNOFF PASS | **SIGNOFF PASS** (28 passed, die area goal met) at the final outline, recorded | runs/signoff.csv, runs/shared_closure.rst |
 | sign-off, aec_shared | SIGNOFF PASS | **SIGNOFF PASS** (28 passed, die area goal met): setup +7.6 ps at SS, hold +3.7 ps at FF, after a fourth ECO step that routes only the nets it changes; recorded | runs/signoff.csv, runs/shared_closure.rst |
-| sign-off, aec_top | SIGNOFF PASS | FAIL on routing, drc and lvs (the 6 markers and their 3 shorts); open on slack (setup -11.8 ps at SS, hold -3.8 ps at FF), electrical (173 slew pins) and levels; ir passes (1.14% VDD, 1.03% VSS), as do clocks, macros, crossings and structure | runs/signoff.csv, runs/top_rebuild.rst |
+| sign-off, aec_top | SIGNOFF PASS | **SIGNOFF PASS** (30 passed, die area goal met): setup +1.0 ps at SS, hold +5.7 ps at FF, routing, drc and lvs clean, ir 0.90% VDD and 1.02% VSS; recorded | runs/signoff.csv, runs/top_route_4.rst |
 
 Figures come from the runs that the last column names, on the commit that added them; the own checks' clock
 figures use placement parasitics and the black-box partition views at the top, so they are estimates.
@@ -97,16 +90,21 @@ Closed:
 
 Open (each with its figure in signoff/pending):
 
-* The top. The landed top (runs/top_rebuild.rst, on the partitions before their rebuild) fails on 6 router
-  markers at the strip's corner and is open on setup (-11.8 ps), hold (-3.8 ps), slew (173 pins), tap spread
-  (24.3 ps) and its own vectorless IR run (15.40 mV on VDD against 14.0 mV). The top on the signed-off
-  partitions (runs/top_route_4.rst) routes to one marker; after its ECO's two steps it read setup -9.8 ps
-  (55 endpoints), hold +5.7 ps at FF and no slew pin, with taps trimmed to 10.6 ps, and 148 router markers in
-  the strip and at its east mouth, where the channel between the shared partition and the east lanes meets
-  the strip; sign-off's slack, electrical and routing groups read setup -9.8 ps, hold +0.8 ps, no slew pin and
-  one M3 spacing fault there. It was not signed off in full. The global route's model of that mouth, and
-  the repair on the global routes that waits on it (`TOP_GRT_REPAIR`), are the open cause of the top's routing
-  misses.
+* Flat port budgets: flat setup -22.3 ps at SS on the top's input paths into u_ingress (TNS -462.6 ps). Flat,
+  the budgets' mean clock arrival is a lane register at 524.5 ps; at the top, where sign-off reads the
+  partitions as their timing views, it is a top register at 500.9 ps. The top's leaves sit ahead of the
+  partitions' registers (runs/top_route_4.rst).
+* Flat skew 108.1 ps against 100: the top's east leaf (453.0 to 510.1 ps) against the shared partition's SRAMs
+  (561.2 ps).
+* The top's own vectorless IR run (30.20 mV VDD, 32.90 mV VSS against 14.0 mV) and with it the stacked drop at
+  the top's own rows (30.18 and 32.91 mV against 21.0 mV). The keep step's removal of the east mouth's M2-to-M5
+  via stacks, which cleared the routing fault, raised it from 15.90 and 21.00 mV; the grid needs another feed
+  for those rows that keeps M3 and M4 free at the corner. Sign-off's ir run with the workload reads 0.90% and
+  1.02%.
+* The release build: the levels were built and signed off in turn on one machine, not from one clean checkout
+  of one commit, and `make signoff` has not run end to end on it.
+* The global route's model of the strip's mouths, and the repair on the global routes that waits on it
+  (`TOP_GRT_REPAIR`), stay open; the routed ECO's steps close the top without them.
 * The model's ERLE-rise check misses (4.2 dB against 5 dB in 40 frames). The target asks for a faster rate than
   NLMS with 32 weights a bin reaches at any step (floating-point NLMS gains 3.7 dB on the same scene), and neither
   the 0.5 step limit, the normaliser nor the deviation filter's share brings it to 5 dB (runs/model_erle_rise.rst).
@@ -135,7 +133,7 @@ Other targets:
 | `make place-aec_lane`, `place-aec_shared`, `place-aec_top` | placed databases under build/ |
 | `make route-NAME`, `final-NAME`, `abstract-NAME` | a partition's routed database, GDS and timing views (slow, typical, fast) |
 | `make eco-NAME` | a partition's routed ECO steps (designs/partition_eco.mk), which `final-NAME` runs (runs/partition_rebuild.rst) |
-| `make eco-aec_top` | the top's routed ECO steps (TOP_ECO_STEPS in flow/top.mk), which `final-aec_top` runs (runs/top_eco.rst, runs/top_rebuild.rst) |
+| `make eco-aec_top`, `make test-top-eco` | the top's routed ECO steps (TOP_ECO_STEPS in flow/top.mk: design, all, keep), which `final-aec_top` runs (runs/top_route_4.rst), and the keep step's bad input |
 | `make global-route-aec_top`, `final-aec_top` | the top through routing and GDS |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level, the own checks, the top's IR run and the scan shift simulation |
 | `make handoff`, `make check-views`, `make test-handoff-views` | each level's views under build/handoff: the partitions' GDS, LEF, Liberty, netlist, SPEF and SDC, and the block's merged GDS, hierarchical and flat netlists, SPEF at SS, FF and TT, one SDC a mode, and its own LEF and Liberty at SS and FF; every view loaded once (OpenSTA, OpenROAD, KLayout) into build/handoff/check/views.rst, with the kit's abstract-only SRAMs listed as empty cells (integration notes, Hand-off views); and the check's bad inputs |
