@@ -11,10 +11,11 @@ With ``m_axis_tready`` held high, a frame's residuals are complete within 4,200 
 of its last input beat, far inside the 8 ms frame. The testbench's workload run measures 4,145 cycles
 (runs/signoff.csv). Between frames the block's partitions are clock-gated.
 
-The block is not signed off. The top's layout figures in these notes are those of the last landed top, built
-on the partitions before their last rebuild (runs/top_rebuild.rst), and the partitions' are those of that
-rebuild (runs/shared_closure.rst). The items still open are listed at the end. The next top build can move
-these figures.
+Every level passes sign-off (SIGNOFF PASS, runs/signoff.csv): the partitions of runs/shared_closure.rst and
+the top built on them (runs/top_route_4.rst). Three own checks miss on that build and are listed at the end.
+Each section names the run that its figures come from; sections whose record names runs/top_rebuild.rst
+hold figures of the earlier top, built on the partitions before their last rebuild, and were not made again
+on the signed-off top.
 
 Pins
 ====
@@ -112,23 +113,26 @@ for every build that passes its checks.
      - runs/partition_rebuild.rst, routed tree
    * - insertion from ``clk``, flat, derated, SS
      - 595 ps
-     - 526.4 ps at a lane register
-     - runs/top_rebuild.rst, ``make checks``
+     - 561.2 ps at a shared partition SRAM (mean 523.8 ps over 24,829 sinks)
+     - runs/top_route_4.rst, ``make checks``, ``make report-clock``
    * - skew, flat
      - 100 ps
-     - 85.6 ps, a lane SRAM at 440.8 ps to a lane register at 526.4 ps
-     - runs/top_rebuild.rst, ``make checks``
+     - 108.1 ps (not met), the top's ``u_egress.entry[709]`` at 453.0 ps to the SRAM at 561.2 ps
+     - runs/top_route_4.rst, ``make checks``
    * - H-tree tap spread at SS
      - 20 ps
-     - 24.3 ps (not met), ``u_lane2`` at 220.6 ps to ``u_lane1`` at 196.2 ps
-     - runs/top_rebuild.rst, ``make clock-report-aec_top``
+     - 9.1 ps, ``u_lane3`` at 227.2 ps to ``u_lane2`` at 236.2 ps
+     - runs/top_route_4.rst, ``make checks``
 
-With the SoC balanced to 595 ps, the block's latest register on this build is clocked 68.6 ps ahead of the
-neighbours' registers at SS, and its earliest sink 154.2 ps ahead. The port delays below are referred to the
-mean clock arrival at the block's own registers, not to 595 ps, so the SoC's timing of the stream paths must
-count that offset. It is best read from flat timing on the hand-off netlist and parasitics. ``make
-report-clock`` tabulates the mean, the extremes and the taps at SS and FF, but it has not yet been run on
-this build.
+By region at SS (``make report-clock`` on the signed-off levels' final netlists and parasitics), the top's own
+3,643 sinks average 499.4 ps (453.0 to 520.9), the lanes 520.7 to 529.8 ps and the shared partition 541.9 ps.
+At FF the whole block spans 294.2 to 372.7 ps, mean 345.9 ps. The skew miss is the top's early sinks
+against the shared partition's latest.
+
+With the SoC balanced to 595 ps, the block's latest sink on this build is clocked 33.8 ps ahead of the
+neighbours' registers at SS, and its earliest 142.0 ps ahead. The port delays below are referred to the mean
+clock arrival at the block's own registers, not to 595 ps, so the SoC's timing of the stream paths must count
+that offset. It is best read from flat timing on the hand-off netlist and parasitics.
 
 Resets
 ======
@@ -212,8 +216,12 @@ port's timing is relative to ``reg_clk`` alone. Its handshake crosses into the c
 SoC needs no timing relation between ``reg_clk`` and ``clk``. The scan budgets hold in both modes. In the
 functional mode only hold is timed on the scan ports.
 
-Note that hold at ``s_axis_tvalid`` is open by 3.8 ps at FF (see the open items). Until it is closed, the
-SoC's minimum delay into that port must be at least 3.8 ps at FF rather than 0.
+Against the mean clock arrival at the top's own registers, which sign-off uses at the top, every port meets
+its budget (setup +1.0 ps at SS, hold +5.7 ps at FF, runs/top_route_4.rst). Against the mean over every
+register of the block, which flat timing uses, the input paths into ``u_ingress`` miss setup by up to 22.3 ps
+at SS (see the open items): the flat mean, 523.8 ps, is 24.4 ps later than the top's own registers' mean of
+499.4 ps. Until it is closed, the SoC's maximum delay into the spectra inputs must be 22.3 ps under the 400 ps
+budget when it is referred to the block's flat mean clock arrival.
 
 Test
 ====
@@ -261,9 +269,9 @@ The block is full scan and is signed off in two modes.
      - 89
 
 ``scan_out`` follows the same numbering. The partitions' lengths are those of runs/scan_shift.rst. The top's
-own were traced by ``make report-scan`` on the top netlist of runs/top_rebuild.rst, and they hold 20 flops
-more in all than in runs/scan_shift.rst. All 16 chains of that build shift through in simulation
-(runs/top_rebuild.rst). The longest chain has 1,985 flops, so a load takes 1,985 shift cycles (9.9 us at
+own were traced by ``make report-scan`` on the signed-off top's netlist (runs/top_route_4.rst), 24,852 scan
+flops in all. All 16 chains of that build shift through in simulation (``make scan-shift-aec_top``,
+runs/top_route_4.rst). The longest chain has 1,985 flops, so a load takes 1,985 shift cycles (9.9 us at
 200 MHz). ``make report-scan`` also writes the chains as a STIL file, with every cell in
 shift order and its inversions.
 
@@ -309,14 +317,14 @@ Static drop must not exceed 3% of the nominal 0.7 V (21 mV) from the feed points
      - run
    * - sign-off ir, top
      - 2%
-     - 7.96 mV (1.14%), passes
-     - 1.03%, passes
-     - runs/top_rebuild.rst, sign-off
-   * - own IR run, top, partitions loaded
+     - 6.31 mV (0.90%), passes
+     - 7.13 mV (1.02%), passes
+     - runs/top_route_4.rst, sign-off
+   * - own IR run, top, partitions loaded, vectorless
      - 14.0 mV
-     - 15.40 mV, not met
-     - 13.90 mV
-     - runs/top_rebuild.rst, ``make ir-aec_top``
+     - 30.20 mV, not met
+     - 32.90 mV, not met
+     - runs/top_route_4.rst, ``make ir-aec_top``
    * - lane, workload power from its M5 pins (the flow's vectorless 24.1 mV at 0.63 V is not this figure)
      - 7.0 mV
      - 3.52 mV
@@ -324,13 +332,18 @@ Static drop must not exceed 3% of the nominal 0.7 V (21 mV) from the feed points
      - runs/ir_levels.rst
    * - stacked, top plus partition, worst over the copies
      - 21.0 mV (3%)
-     - 15.42 mV, met
-     - 13.87 mV, met
-     - runs/ir_levels.rst, ``make ir-stack``
+     - 30.18 mV at the top's own rows, not met (5.09 mV at the worst partition copy)
+     - 32.91 mV at the top's own rows, not met (4.49 mV at the worst partition copy)
+     - runs/top_route_4.rst, ``make ir-stack``
 
-The block draws 252.3 mW on the workload at TT in the top's sign-off, counting each lane at the 39.94 mW and
-the shared partition at the 77.78 mW of their own sign-off runs (runs/signoff.csv). Idle power has not been
-measured.
+The own IR run's worst points on the signed-off top are the rows at the strip's east mouth (x 325 to 327 um,
+y 29 to 43 um), whose M2-to-M5 via stacks the routed ECO took out to clear a routing fault; on the ECO step's
+input the same run read 15.90 and 21.00 mV. The run loads the top's own cells vectorless at SS.
+
+The block draws 252.2 mW on the workload at TT in the top's sign-off, counting each lane at the 39.95 mW and
+the shared partition at the 77.79 mW of their own sign-off runs (runs/signoff.csv). ``make report-power`` on
+the signed-off levels reads 4.67 mW of leakage and 18.78 mW idle for the block at TT, and 18.88 mW averaged
+over an 8 ms frame of 9,000,000 cycles of which 4,145 are busy.
 
 Hand-off views
 ==============
@@ -474,43 +487,27 @@ beside it holds its figure.
    * - item
      - figure
      - record
-   * - ``aec_top:slack``
-     - setup -11.8 ps at SS on 6 of 8,277 endpoints (TNS -43.9 ps), ``u_lane0/err_data[73]`` to
-       ``u_errsum.error_i[41]``; hold -3.8 ps at FF on 2 endpoints, ``s_axis_tvalid`` to
-       ``u_ingress.beat_valid``, in both modes
-     - runs/top_rebuild.rst
-   * - ``aec_top:electrical``
-     - 173 pins over the 0.32 ns slew limit at SS (worst 0.678 ns), 61 at FF
-     - runs/top_rebuild.rst
-   * - ``aec_top:routing``
-     - 6 router markers at the shared partition's edges, 3 of them M4 shorts to the supply straps at x 321.1
-       to 321.3 um, y 30.2 to 31.6 um
-     - runs/top_rebuild.rst
-   * - ``aec_top:lvs``
-     - the 3 shorts, VDD to ``_02965_`` and ``_07002_`` and VSS to ``_03366_``
-     - runs/top_rebuild.rst
-   * - ``aec_top:drc``
-     - 6 M4.AUX.3 (M4 may not bend) on the wires of the 3 shorts
-     - runs/top_rebuild.rst
-   * - ``aec_top:levels``
-     - the landed top was signed off on the partitions before their rebuild; both rebuilt partitions pass;
-       the top on them was built again through its routed ECO (148 router markers) and not signed off
-     - runs/signoff.csv, runs/shared_closure.rst, runs/top_route_4.rst
-   * - ``aec_top-ir-own``
-     - 15.40 mV on VDD against 14.0 mV with the partitions loaded (VSS 13.90 mV)
-     - runs/top_rebuild.rst
    * - ``flat-timing``
-     - flat setup -7.9 ps at SS at ``u_shared/g_cmac[1].u_cmac.in_a[23]`` (TNS -29.7 ps), inside the shared
-       partition; flat hold -4.0 ps at FF in the shift mode at ``u_ingress.beat_valid``
-     - runs/top_rebuild.rst
-   * - ``tap-spread``
-     - 24.3 ps at SS against 20 ps, lane 2's tap latest
-     - runs/top_rebuild.rst
+     - flat setup -22.3 ps at SS in the functional mode on the top's input paths into ``u_ingress`` (TNS
+       -462.6 ps): flat, the port budgets' mean clock arrival is a lane register 23.6 ps later than the top's
+       reference; flat hold is met in both modes
+     - runs/top_route_4.rst
+   * - ``clock-skew``
+     - 108.1 ps at SS against 100 ps, from the top's east leaf (453.0 ps) to a shared partition SRAM (561.2 ps)
+     - runs/top_route_4.rst
+   * - ``aec_top-ir-own``
+     - 30.20 mV on VDD and 32.90 mV on VSS against 14.0 mV, vectorless with the partitions loaded, at the east
+       mouth's rows whose via stacks the routed ECO removed (15.90 and 21.00 mV before)
+     - runs/top_route_4.rst
+   * - ``ir-stack``
+     - 30.18 and 32.91 mV at the top's own rows against 21.0 mV; 3.78 to 5.09 mV at every partition copy
+     - runs/top_route_4.rst
    * - ``model-erle-rise``
      - the model's ERLE gains 4.2 dB from frames 0 to 9 to frames 30 to 39, against 5 dB
      - runs/model_erle_rise.rst
 
-For the SoC the hold miss at ``s_axis_tvalid`` is the one that reaches a port (see Port timing). The routing,
-LVS and DRC items lie inside the block at the shared partition's east edge. The top's own IR miss is read
-with the feed points given under Power. The shared partition's two misses are at its own input registers and
-do not reach the block's ports.
+Every level passes sign-off (runs/signoff.csv). For the SoC the flat port-budget miss is the one that reaches
+a port: the block's input paths meet their 400 ps budget against the top's own mean clock arrival, which
+sign-off uses, and miss it by up to 22.3 ps against the mean over every register of the block. The top's own
+IR miss is read with the feed points given under Power; sign-off's ir run with the workload and the bumps
+reads 0.90% on VDD and 1.02% on VSS.
