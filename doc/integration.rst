@@ -417,13 +417,10 @@ view with ``csr_ack`` renamed, a LEF view with ``csr_ack`` turned to an input, a
 lost its definition, a GDS whose ``AND2x2_ASAP7_75t_R`` has lost its shapes, a SPEF with a net renamed, and the shift mode's file set to the functional mode. Each
 case must fail on the item it damages.
 
-The figures below come from one run of ``make -k handoff-files-aec_lane handoff-files-aec_shared
-handoff-files-aec_top check-views`` at commit a7ea504, on the top of runs/top_rebuild.rst (its final database
-and sign-off's extraction) and on the partitions as rebuilt on the corrected hold mend (runs/shared_closure.rst).
-The check passed every item. No layout was built for it, and the package is not one release: the top was laid
-out on the partitions before their rebuild, so the block's GDS holds the older partition layouts, while the
-partitions' own views, the netlists and the timing views under the top's Liberty are those of the rebuild. The
-check compares each view with the netlist, not one build's layout with another's.
+The figures below come from ``make handoff`` on the signed-off levels (runs/top_route_4.rst, scripts of
+425a625), which copied every view, ran the top's sign-off again into its own folder (SIGNOFF PASS, 31
+passed, the same build) and then ``make check-views``. The check passed every item. The block's GDS holds
+the signed-off partitions' layouts, and every view is of that one build of each level.
 
 .. list-table::
    :header-rows: 1
@@ -433,14 +430,13 @@ check compares each view with the netlist, not one build's layout with another's
      - result
    * - ``aec_top.v``
      - OpenSTA
-     - 244,296 cells linked, 33 SRAMs, 4 ``aec_lane`` and 1 ``aec_shared``
+     - 244,729 cells linked, 33 SRAMs, 4 ``aec_lane`` and 1 ``aec_shared``
    * - ``aec_top_flat.v``
      - Yosys, OpenSTA
-     - 244,296 cells linked, 33 SRAMs, as the hierarchical netlist
+     - 244,729 cells linked, 33 SRAMs, as the hierarchical netlist
    * - ``aec_top_slow.lib``, ``aec_top_fast.lib``
      - OpenSTA
-     - 263 signal pins and ``VDD``, ``VSS``, matching the netlist. Each view has 141 setup and 139 hold
-       checks, 120 clock-to-output arcs and 4 combinational arcs
+     - 263 signal pins and ``VDD``, ``VSS``, matching the netlist
    * - ``aec_top.lef``
      - OpenROAD
      - 481.572 x 321.570 um, as the GDS, 263 signal pins matching the netlist, ``VDD`` and ``VSS``
@@ -456,7 +452,7 @@ check compares each view with the netlist, not one build's layout with another's
        ``scan_en`` at 0 and 1
    * - ``aec_top.gds``
      - KLayout
-     - top cell ``aec_top``, 283 cells, 4 ``aec_lane`` and 1 ``aec_shared`` with layout, 33 SRAMs placed as
+     - top cell ``aec_top``, 284 cells, 4 ``aec_lane`` and 1 ``aec_shared`` with layout, 33 SRAMs placed as
        in the netlist. The three SRAM masters are empty cells (listed, see below)
 
 The SRAMs are placed as the netlist has them, but none has layout, in the block's GDS or in either
@@ -473,7 +469,7 @@ SRAM                   netlist  GDS  layout
 ``fakeram7_256x32``    1        1    none
 =====================  =======  ===  ==========
 
-The whole run took about 8 minutes at two threads beside two layout runs.
+The view check took about 8 minutes at two threads; the sign-off run inside ``make handoff`` took most of its hour.
 
 Open items
 ==========
