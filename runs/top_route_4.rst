@@ -290,8 +290,11 @@ SS and takes every M9 pin as a source; sign-off's run with the workload and the 
 1.02%. The mouth's stacks were the routing fault's cause and are the own IR's: the grid needs another feed
 for those rows that keeps M3 and M4 free at the corner.
 
-Not done on this build: the hand-off views and reports (``make handoff``, budgets, clock and power
-reports) and a build from a clean checkout.
+Release bars. ``signoff run --release`` ran on each level in a folder of its own, not recorded:
+``SIGNOFF PASS aec_lane: 29 passed``, ``SIGNOFF PASS aec_shared: 29 passed`` and ``SIGNOFF PASS aec_top: 31
+passed``. ``make handoff-reports`` and ``make handoff`` (whose top sign-off run also passed, 31 items) ran
+on this build; their reports are in runs/handoff/. Not done: a build of every level from a clean checkout
+(``make signoff``).
 
 Where this leaves the top
 =========================

@@ -2,8 +2,8 @@
 
 ## Unreleased
 
-Release 1.0 is not tagged: every level passes sign-off, but three own checks miss on the signed-off build
-and the levels were not built from one clean checkout. What stands at this commit, each open item with its
+Release 1.0 is not tagged: every level passes sign-off and `signoff run --release` (not recorded), but three
+own checks miss on the signed-off build and the levels were not built from one clean checkout. What stands at this commit, each open item with its
 figure and its cause (signoff/pending holds the rows):
 
 Signed off:
@@ -36,6 +36,8 @@ Added since the last landing:
   setup by sizing (a cell that only changes flavour keeps its wiring), hold by delay cells on the endpoints'
   own pins, only the changed nets routed again, and the supply pins of dont_touch cells tied. Its bad input:
   `make test-top-eco`.
+- runs/handoff/: the hand-off reports of `make handoff-reports` on the signed-off levels, with an index that
+  reads the uneven port budgets.
 - A partition ECO step `keep` (scripts/eco_keep.tcl): setup by sizing, hold and the hold mend, with only the
   nets that it changes routed again over the kept wiring. It is the shared partition's fourth step.
 - The top's routed ECO runs a design step and then an `all` step, which repairs slew and capacitance again on
