@@ -86,7 +86,9 @@ Closed:
 * IR across the levels: the lane's 24.1 mV was the flow's vectorless figure at 0.63 V; at the workload from its
   pins it uses 3.52 mV of its 7.0 mV, and the stacked drop passes on both rails (runs/ir_levels.rst).
 * Hand-off reports: pins, port budgets, flat timing, clock insertion and taps, scan chains with a STIL file,
-  and power (`make handoff-reports`).
+  and power (`make handoff-reports`), on the signed-off levels in runs/handoff/; `make handoff` loads every
+  view (check-views PASS on that build, integration notes, Hand-off views).
+* The release bars: `signoff run --release` passes on every level (not recorded, runs/top_route_4.rst).
 
 Open (each with its figure in signoff/pending):
 
