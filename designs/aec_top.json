@@ -54,6 +54,7 @@
       "+test=stalls +seed=2",
       "+test=malformed",
       "+test=regs",
+      "+test=copy_cycle",
       "+test=fullrate",
       "+test=reset_traffic +seed=1",
       "+test=reset_traffic +seed=2",

@@ -110,11 +110,17 @@ the record of its figure, "failed" with the figure that misses, or "open" with w
      - A register write mid-frame splits one bin's base and deviation updates between the old and new values.
      - minor
      - ``CTRL``, ``MU`` and ``DELTA`` are copied into shadow registers at frame start.
-     - ``test=regs`` with writes mid-frame and in the copy cycle
-     - open: ``test=regs`` passes with each frame's values written while the previous frame runs
-       (runs/top_rebuild.rst), but no run writes in the copy cycle. The testbench offers a frame only after
-       its writes are acknowledged, and writes the next frame's values only after that frame's first beat is
-       taken.
+     - ``test=regs`` with writes mid-frame, ``test=copy_cycle`` with writes around and in the copy cycle
+     - passed: ``test=regs`` writes each frame's values while the previous frame runs (runs/top_rebuild.rst).
+       ``test=copy_cycle`` writes ``MU``, ``CTRL`` and ``DELTA`` in idle after a core reset and offers the
+       first beat of channel 0 at a swept offset in ``clk`` cycles from the ``reg_clk`` edge that samples the
+       request. Every frame runs wholly on the old or wholly on the new value, judged by its residuals against
+       the model, and the next frame on the new value. All three registers change at the same offset: a write
+       one cycle after the copy or in the copy cycle leaves the frame on the old value, one cycle earlier it
+       takes the new one (``signoff run signoff/aec_top.toml --only bench``, 12 of 12 runs). The crossing's
+       latency is not specified to a cycle, so the copy cycle is identified by that outcome, and a design that
+       copied a same-cycle write of all three registers alike would also pass. A register read past its shadow
+       or a skew between the registers fails the run, as two faults planted in scratch copies of the RTL showed.
    * - L9
      - A core reset during a register access can cut the core-side acknowledge to a pulse shorter than one
        ``reg_clk`` period.

@@ -942,9 +942,16 @@ Verification
      - short and long packets, channels above 9, repeated and missing channels, with their counts, zero fill
        and frames without adaptation
    * - ``test=regs``
-     - register map, reset values, unused addresses, writes mid-frame and in the shadow copy cycle, ``DELTA``
-       below its floor and the ``ERRORS`` clear. Frames run with ``MU`` at 0x8001, 0xC000 and 0xFFFF, and
-       the residuals of the frames after them are compared with the model.
+     - register map, reset values, unused addresses, writes mid-frame, ``DELTA`` below its floor and the
+       ``ERRORS`` clear. Frames run with ``MU`` at 0x8001, 0xC000 and 0xFFFF, and the residuals of the frames
+       after them are compared with the model.
+   * - ``test=copy_cycle``
+     - a write of ``MU``, ``CTRL`` or ``DELTA`` in idle, each time from a core reset, with the first beat of
+       channel 0 offered at a swept offset in ``clk`` cycles from the ``reg_clk`` edge that samples the
+       request, from before that edge to after ``csr_ack``. The frame must run wholly on the old value or
+       wholly on the new one and the next frame on the new one, judged by the residuals of both against the
+       model. The last offset that keeps the old value is the write in the copy cycle, and all three
+       registers must change there.
    * - ``test=fullrate``
      - packets offered at one beat a cycle in frames with speech, silent and full-scale references, the
        ``s_axis_tready`` pattern within and between packets, and the reference powers
@@ -979,7 +986,8 @@ the reset or its reset value.
 
 The model's own checks confirm that these vectors can fail. The realign vectors change if the early frame adapts
 or keeps a stale microphone, and every frame of the regs run with ``MU`` above 0x8000 changes the residuals of
-the next frame once the limit is taken out.
+the next frame once the limit is taken out. In the copy cycle vectors the old and new value of each register
+give different residuals in every bin of the two frames after the one that the write meets.
 
 Every run checks ``s_axis_tready`` between packets. It must stay low after a packet's last beat until the next
 first beat is offered, and within a frame it must rise in the following cycle, or after the 3 cycles that follow

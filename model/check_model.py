@@ -5,6 +5,7 @@ import shutil
 import subprocess
 import sys
 import tempfile
+from dataclasses import replace
 from pathlib import Path
 
 # Pin BLAS threads, the model is single-threaded
@@ -235,7 +236,7 @@ def replay(frames, early_adapts=False, early_keeps_mics=False, unlimited=()):
     residuals = []
     for index, frame in enumerate(frames):
         canceller.mu_limit = None if index in unlimited else model.MU_LIMIT
-        if frame.cut:
+        if frame.cut or frame.clear:
             canceller.clear()
         mic, status = canceller.capture(frame.beats)
         early = bool(status & model.STATUS_EARLY)
@@ -267,6 +268,18 @@ def check_vectors():
              if index + 1 < len(mustep) and (replay(mustep, unlimited={index})[index + 1] != expected[index + 1]).any()]
     check("mustep vectors show the MU limit", shown == above and 0x8001 in [mustep[index].mu for index in shown],
           f"MU above 0x8000 in frames {above}, shown by the next frame in {shown}")
+
+    # Each register's pair of copy cycle segments must differ in every bin of the frame after the swept one,
+    # whose value it shows, and in the frame after that, which shows whether the second frame took the new value.
+    copy = gen_cases.copy_cycle()
+    told = []
+    for start in range(0, len(copy), 6):
+        late, taken = replay(copy[start:start + 3]), replay(copy[start + 3:start + 6])
+        old = copy[start]
+        kept = replay([old, replace(copy[start + 1], ctrl=old.ctrl, mu=old.mu, delta=old.delta), copy[start + 2]])
+        told.append(bool((late[1] != taken[1]).any(axis=0).all() and (kept[2] != late[2]).any(axis=0).all()))
+    check("copy cycle vectors tell the old value from the new", len(told) == 3 and all(told),
+          f"segment pairs told apart in every bin: {told}")
 
     # The rounding vectors bring sums of products within a few units of 2**22, where a sum one unit off moves
     # the residual: bin 0's deviation sums in frame 1, below it for DC (odd microphones) and above it for

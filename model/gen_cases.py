@@ -32,6 +32,7 @@ class Frame:
     mu: int = RESET_MU
     delta: int = RESET_DELTA
     cut: tuple = ()                               # beats taken before a core reset that comes ahead of the frame
+    clear: bool = False                           # a core reset ahead of the frame that cuts no beats
 
 
 def flatten(packets, order):
@@ -220,6 +221,23 @@ def rounding():
             for k in range(4)]
 
 
+def copy_cycle():
+    # Three frames of speech from a clear, played once for each register with a new value. In the first
+    # segment of a pair the first frame keeps the reset value, and in the second every frame takes the new one.
+    random = Random(606)
+    scene = EchoScene(random)
+    beats = []
+    for _ in range(3):
+        refs = scene.speech()
+        beats.append(flatten(frame_packets(refs, scene.play(refs)), any_order(random)))
+    frames = []
+    for field, value in (("mu", 0x1000), ("ctrl", 0x2), ("delta", 0x0400_0000)):
+        new = {field: value}
+        for first in ({}, new):
+            frames += [Frame(beats[0], clear=True, **first), Frame(beats[1], **new), Frame(beats[2], **new)]
+    return frames
+
+
 CASE_BUILDERS = {
     "workload": workload,
     "malformed": malformed,
@@ -227,6 +245,7 @@ CASE_BUILDERS = {
     "mustep": mustep,
     "realign": realign,
     "rounding": rounding,
+    "copy_cycle": copy_cycle,
 }
 
 
@@ -248,6 +267,7 @@ def write_case(folder, frames):
     for frame in frames:
         if frame.cut:
             in_lines += [beat_hex(beat) for beat in frame.cut]
+        if frame.cut or frame.clear:
             canceller.clear()
         result = canceller.run_frame(frame.beats, frame.ctrl, frame.mu, frame.delta)
         frame_lines.append(f"{frame.ctrl:08x}{frame.mu:08x}{frame.delta:08x}{len(in_lines):08x}{len(frame.beats):08x}")

@@ -19,6 +19,11 @@ module aec_tb;
   localparam int STEADY_CYCLES = 6;             // multicycle 6/5 from scan_en, test_mode and rst_n
   localparam int BURST_MAX = 8;
   localparam int DROP_RISE_SAMPLES = 4;         // rate after a dropped packet is not specified
+  localparam int COPY_FRAMES = 3;               // frames of a copy cycle trial, from the clear pass
+  localparam int COPY_EARLIEST = -9;            // offset at which the block leaves idle before the write is sampled
+  localparam longint COPY_LEAD_PS = 40000;
+  localparam longint EDGE_MARGIN_PS = 100;
+  localparam longint REG_PERIOD_PS = 4000;
 
   // REGISTER MAP
   localparam logic [15:0] ADDR_ID = 16'h0000;
@@ -52,7 +57,8 @@ module aec_tb;
   localparam int KIND_DROPPED = 2;
 
   typedef enum int {SOURCE_OFF, SOURCE_VECTORS, SOURCE_RANDOM} source_mode_t;
-  typedef enum int {SINK_CHECK, SINK_FREE} sink_mode_t;
+  typedef enum int {SINK_CHECK, SINK_FREE, SINK_RECORD} sink_mode_t;
+  typedef enum int {COPY_MIXED, COPY_OLD, COPY_NEW} copy_outcome_t;
   typedef enum int {CSR_IDLE, CSR_WAIT_ACK, CSR_HOLD, CSR_WAIT_DROP} csr_state_t;
 
   // DUT
@@ -146,6 +152,9 @@ module aec_tb;
   // TIME BASE
   longint cycle = 0;
   longint reg_cycle = 0;
+  longint core_period_ps = 889;
+  longint core_low_ps = 445;
+  longint reg_phase_ps = 0;
   longint last_progress = 0;
   int core_low_edges = 0;
   int core_high_edges = 0;
@@ -217,6 +226,7 @@ module aec_tb;
   int in_started = 0;
   int in_done = 0;
   longint in_last_cycle [MAX_FRAMES];
+  longint offer_cycle [MAX_FRAMES];             // cycle in which the frame's channel 0 packet is first offered
 
   // OUTPUT STREAM
   sink_mode_t sink_mode = SINK_FREE;
@@ -235,6 +245,7 @@ module aec_tb;
   logic [68:0] sink_held = '0;
   int out_done = 0;
   longint out_last_cycle [MAX_FRAMES];
+  logic [68:0] record_mem [0:MAX_BEATS-1];
 
   // REGISTER PORT
   csr_state_t csr_state = CSR_IDLE;
@@ -255,6 +266,7 @@ module aec_tb;
   longint command_ack_cycle = 0;
   longint command_done_cycle = 0;
   longint command_raise_reg = 0;
+  longint command_ack_reg = 0;
   longint command_done_reg = 0;
   bit csr_raised_now = 0;
   bit ack_before = 0;
@@ -534,6 +546,8 @@ module aec_tb;
     period_ps = longint'($rtoi(period_ns * 1000.0 + 0.5));
     high_ns = real'(period_ps / 2) / 1000.0;
     low_ns = real'(period_ps - period_ps / 2) / 1000.0;
+    core_period_ps = period_ps;
+    core_low_ps = period_ps - period_ps / 2;
     forever begin
       #(low_ns);
       clk = 1'b1;
@@ -549,6 +563,7 @@ module aec_tb;
     reg_clk = 1'b0;
     if (!$value$plusargs("seed=%d", phase_seed)) phase_seed = 1;
     phase_ps = 1137 + (311 * phase_seed) % 2857;
+    reg_phase_ps = phase_ps;
     #(real'(phase_ps) / 1000.0);
     forever begin
       reg_clk = 1'b1;
@@ -750,6 +765,7 @@ module aec_tb;
     s_axis_tuser = in_mem[index][67:64];
     s_axis_tlast = in_mem[index][68];
     source_offered = 1;
+    if (index == frame_start[beat_frame[index]]) offer_cycle[beat_frame[index]] = cycle;
     if (beat_first[index] && idle_known) begin
       idle_known = 0;
       wake_pending = 1;
@@ -923,7 +939,9 @@ module aec_tb;
       fail($sformatf("residual beat %0d of frame %0d leaves before the frame's capture ended", beat, k));
     got = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
     expected = out_mem[sink_next][68:0];
-    if (got !== expected)
+    if (sink_mode == SINK_RECORD)
+      record_mem[sink_next] = got;
+    else if (got !== expected)
       fail($sformatf("%s frame %0d beat %0d (bins %0d and %0d, channel %0d): m_axis got last %0d user %0d data %h, expected last %0d user %0d data %h",
                      case_name, k, beat, 2 * (beat / 8), 2 * (beat / 8) + 1, 2 + beat % 8,
                      got[68], got[67:64], got[63:0], expected[68], expected[67:64], expected[63:0]));
@@ -1071,6 +1089,7 @@ module aec_tb;
         if (csr_ack) begin
           command_rdata = csr_rdata;
           command_ack_cycle = cycle;
+          command_ack_reg = reg_cycle;
           if (burst_size > 0) burst_ack_time[burst_index] = $realtime;
           if (core_trigger_armed && core_trigger_on_ack && burst_size > 0 && burst_index == core_trigger_item)
             core_trigger_started = 1;
@@ -1970,6 +1989,245 @@ module aec_tb;
     first_frame_after_reset();
   endtask
 
+  // SHADOW COPY CYCLE
+  // Rising edges in ps as the clock blocks place them. After clk edge k cycle reads k + 1, and after reg_clk
+  // edge n reg_cycle reads n + 1.
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0 + 0.5);
+  endfunction
+
+  function automatic longint core_edge_ps(longint k);
+    return core_low_ps + k * core_period_ps;
+  endfunction
+
+  function automatic longint core_edge_after(longint t);
+    if (t < core_low_ps) return 0;
+    return (t - core_low_ps) / core_period_ps + 1;
+  endfunction
+
+  function automatic longint reg_edge_ps(longint n);
+    return reg_phase_ps + REG_PERIOD_PS * n;
+  endfunction
+
+  // A write is planned on a reg_clk edge that lies clear of every clk edge, so that its request reaches the
+  // core the same number of clk edges after it in every trial, whatever the drift between the two clocks.
+  function automatic longint plan_sample_edge();
+    longint n;
+    longint gap;
+    n = (now_ps() + COPY_LEAD_PS - reg_phase_ps) / REG_PERIOD_PS;
+    do begin
+      n++;
+      gap = core_edge_ps(core_edge_after(reg_edge_ps(n))) - reg_edge_ps(n);
+    end while (gap < EDGE_MARGIN_PS || gap > core_period_ps - EDGE_MARGIN_PS);
+    return n;
+  endfunction
+
+  // Offsets count clk edges from the first one after the reg_clk edge n that samples csr_req. The request is
+  // raised in the reg_clk cycle ahead of that edge.
+  task automatic planned_write(input longint n, input logic [15:0] address, input logic [31:0] value,
+                               output int ack_offset);
+    logic [31:0] unused;
+    bit abandoned;
+    int acks;
+    wait (reg_cycle == n);
+    csr_access(OWNER_MAIN, 1'b1, address, value, 1'b0, unused, abandoned, acks);
+    if (abandoned || acks != 1)
+      fail($sformatf("planned write to %h: abandoned %0d, %0d acknowledges", address, abandoned, acks));
+    if (command_raise_reg != n)
+      fail($sformatf("planned write to %h was sampled at reg_clk edge %0d, not %0d", address, command_raise_reg, n));
+    ack_offset = int'(core_edge_after(reg_edge_ps(command_ack_reg - 1)) - core_edge_after(reg_edge_ps(n)));
+  endtask
+
+  // One trial from a core reset. The segment from frame first holds the frames on the old value first, the
+  // segment after it the frames on the new value throughout, and a trial runs the inputs of the first.
+  task automatic copy_trial(input int first, input logic [15:0] address, input string name, input int offset,
+                            output copy_outcome_t outcome);
+    int taken;
+    int late_match [COPY_FRAMES];
+    int taken_match [COPY_FRAMES];
+    int ack_offset;
+    longint edge_index;
+    longint target;
+    logic [68:0] got;
+    logic [31:0] new_value;
+    logic [31:0] old_value;
+    string verdict;
+    taken = first + COPY_FRAMES;
+    new_value = (address == ADDR_CTRL) ? frame_ctrl(first + 1) : (address == ADDR_MU) ? frame_mu(first + 1) : frame_delta(first + 1);
+    old_value = (address == ADDR_CTRL) ? frame_ctrl(first) : (address == ADDR_MU) ? frame_mu(first) : frame_delta(first);
+
+    // Weights cleared, old values in
+    plan_source = SOURCE_OFF;
+    plan_sink = SINK_FREE;
+    request_core_reset();
+    wait (rst_n);
+    write_frame_registers(OWNER_MAIN, first);
+    await_idle(first);
+    in_started = first;
+    in_done = first;
+    out_done = first;
+    sink_next = first * FRAME_OUT_BEATS;
+    sink_limit = (first + COPY_FRAMES) * FRAME_OUT_BEATS;
+    sink_mode = SINK_RECORD;
+    source_next = frame_first[first];
+    source_permit = source_next;
+    source_mode = SOURCE_VECTORS;
+
+    // New value and frame start
+    edge_index = plan_sample_edge();
+    target = core_edge_after(reg_edge_ps(edge_index)) + longint'(offset);
+    fork
+      planned_write(edge_index, address, new_value, ack_offset);
+      begin
+        wait (cycle == target);
+        source_permit = frame_first[taken - 1] + frame_beats[taken - 1];
+      end
+    join
+    wait (in_started > first);
+    if (offer_cycle[first] != target)
+      fail($sformatf("%s trial at offset %0d: channel 0 was offered at clk edge %0d, planned for %0d", name, offset,
+                     offer_cycle[first], target));
+    register_expect(OWNER_MAIN, address, new_value, $sformatf("%s after its write at offset %0d", name, offset));
+    wait (out_done >= taken);
+
+    // Residuals against both segments
+    for (int j = 0; j < COPY_FRAMES; j++) begin
+      late_match[j] = 0;
+      taken_match[j] = 0;
+      for (int i = 0; i < FRAME_OUT_BEATS; i++) begin
+        got = record_mem[(first + j) * FRAME_OUT_BEATS + i];
+        if (got === out_mem[(first + j) * FRAME_OUT_BEATS + i][68:0]) late_match[j]++;
+        if (got === out_mem[(taken + j) * FRAME_OUT_BEATS + i][68:0]) taken_match[j]++;
+      end
+    end
+    outcome = COPY_MIXED;
+    verdict = "no clean outcome";
+    if (late_match[0] + late_match[1] + late_match[2] == COPY_FRAMES * FRAME_OUT_BEATS) begin
+      outcome = COPY_OLD;
+      verdict = "the frame ran on the old value";
+    end else if (taken_match[0] + taken_match[1] + taken_match[2] == COPY_FRAMES * FRAME_OUT_BEATS) begin
+      outcome = COPY_NEW;
+      verdict = "the frame ran on the new value";
+    end
+    $display("copy cycle: %s %h to %h at offset %0d, csr_ack at %0d: %s", name, old_value, new_value, offset,
+             ack_offset, verdict);
+    if (outcome != COPY_MIXED) return;
+    if (late_match[0] != FRAME_OUT_BEATS)
+      fail($sformatf("%s at offset %0d: %0d of 512 residual beats of the frame from the clear are as expected", name,
+                     offset, late_match[0]));
+    else if (late_match[1] != FRAME_OUT_BEATS && taken_match[1] != FRAME_OUT_BEATS)
+      fail($sformatf("%s at offset %0d: the frame mixes the old and new values, the next frame has %0d of 512 beats of the old value's residuals and %0d of the new value's",
+                     name, offset, late_match[1], taken_match[1]));
+    else
+      fail($sformatf("%s at offset %0d: the frame after the copy did not run on the new value, %0d of 512 beats as expected",
+                     name, offset, late_match[1] == FRAME_OUT_BEATS ? late_match[2] : taken_match[2]));
+  endtask
+
+  // The copy cycle is the latest offset whose frame still runs on the old value. It is found on the first
+  // register by bisection between an offset where the block leaves idle before the write is sampled and one
+  // where the write is acknowledged before the frame is offered. The other two registers must change at the
+  // same offset, and every register must give old, old and new values just after, in and before the copy.
+  task automatic run_copy_cycle();
+    logic [15:0] addresses [3];
+    string names [3];
+    copy_outcome_t seen [int];
+    copy_outcome_t outcome;
+    logic [31:0] first_values [3];
+    logic [31:0] next_values [3];
+    int first;
+    int differ;
+    int low;
+    int high;
+    int middle;
+    int copy_offset;
+    int last_old;
+    int first_new;
+    int ack_offset;
+    longint edge_index;
+
+    // Case layout
+    if (frame_count != 6 * COPY_FRAMES) begin
+      abort_run($sformatf("%s has %0d frames, not three pairs of %0d-frame segments", case_name, frame_count, COPY_FRAMES));
+      return;
+    end
+    for (int k = 0; k < frame_count; k++) frame_base[k] = k - k % COPY_FRAMES;
+    for (int pair = 0; pair < 3; pair++) begin
+      first = 2 * COPY_FRAMES * pair;
+      first_values[0] = frame_ctrl(first);
+      first_values[1] = frame_mu(first);
+      first_values[2] = frame_delta(first);
+      next_values[0] = frame_ctrl(first + 1);
+      next_values[1] = frame_mu(first + 1);
+      next_values[2] = frame_delta(first + 1);
+      differ = 0;
+      for (int r = 0; r < 3; r++)
+        if (first_values[r] != next_values[r]) begin
+          differ++;
+          addresses[pair] = (r == 0) ? ADDR_CTRL : (r == 1) ? ADDR_MU : ADDR_DELTA;
+          names[pair] = (r == 0) ? "CTRL" : (r == 1) ? "MU" : "DELTA";
+        end
+      for (int k = first + 2; k < first + 2 * COPY_FRAMES; k++)
+        if (frame_mem[k][159:64] != frame_mem[first + 1][159:64]) differ = 0;
+      for (int j = 0; j < COPY_FRAMES; j++) begin
+        if (frame_beats[first + j] != frame_beats[first + COPY_FRAMES + j]) differ = 0;
+        for (int i = 0; i < frame_beats[first + j]; i++)
+          if (in_mem[frame_first[first + j] + i] != in_mem[frame_first[first + COPY_FRAMES + j] + i]) differ = 0;
+      end
+      if (differ != 1) begin
+        abort_run($sformatf("%s: segments from frame %0d do not change one register on the same inputs", case_name, first));
+        return;
+      end
+    end
+    quiet_streams();
+
+    // Acknowledge of a write planned like the trials' writes, with the block idle
+    await_idle(0);
+    edge_index = plan_sample_edge();
+    planned_write(edge_index, addresses[0], first_values[0], ack_offset);
+    $display("copy cycle: a planned write is acknowledged at offset %0d", ack_offset);
+
+    // First register, bisection
+    low = COPY_EARLIEST;
+    high = ack_offset;
+    while (high - low > 1) begin
+      middle = low + (high - low) / 2;
+      copy_trial(0, addresses[0], names[0], middle, outcome);
+      seen[middle] = outcome;
+      if (outcome == COPY_MIXED) return;
+      if (outcome == COPY_OLD) low = middle;
+      else high = middle;
+    end
+    copy_offset = low;
+    for (int offset = copy_offset - 1; offset <= copy_offset + 1; offset++)
+      if (!seen.exists(offset)) begin
+        copy_trial(0, addresses[0], names[0], offset, outcome);
+        seen[offset] = outcome;
+        if (outcome == COPY_MIXED) return;
+      end
+    last_old = COPY_EARLIEST - 1;
+    first_new = ack_offset + 1;
+    foreach (seen[offset]) begin
+      if (seen[offset] == COPY_OLD && offset > last_old) last_old = offset;
+      if (seen[offset] == COPY_NEW && offset < first_new) first_new = offset;
+    end
+    if (last_old != copy_offset || first_new != copy_offset + 1 || seen[copy_offset - 1] != COPY_OLD)
+      fail($sformatf("%s: outcomes do not change once from old to new values, old up to offset %0d, new from %0d",
+                     names[0], last_old, first_new));
+
+    // Other registers at the same offsets
+    for (int pair = 1; pair < 3; pair++)
+      for (int offset = copy_offset - 1; offset <= copy_offset + 1; offset++) begin
+        copy_trial(2 * COPY_FRAMES * pair, addresses[pair], names[pair], offset, outcome);
+        if (outcome == COPY_MIXED) return;
+        if (outcome != ((offset <= copy_offset) ? COPY_OLD : COPY_NEW))
+          fail($sformatf("%s written at offset %0d: the frame ran on the %s value, %s changes at offset %0d",
+                         names[pair], offset, outcome == COPY_OLD ? "old" : "new", names[0], copy_offset + 1));
+      end
+    if (fail_count == 0)
+      $display("copy cycle: CTRL, MU and DELTA written at offset %0d are after the copy, at %0d in the copy cycle and at %0d before it",
+               copy_offset - 1, copy_offset, copy_offset + 1);
+  endtask
+
   // MAIN
   initial begin : main
     rst_n = 1'b0;
@@ -2000,6 +2258,7 @@ module aec_tb;
       "fullrate": load_case("silence");
       "realign": load_case("realign");
       "rounding": load_case("rounding");
+      "copy_cycle": load_case("copy_cycle");
       default: abort_run($sformatf("unknown test %s", test_name));
     endcase
     wait (!stopped);
@@ -2036,6 +2295,7 @@ module aec_tb;
       "reset_cycles": run_reset_cycles();
       "realign": run_realign();
       "rounding": run_rounding();
+      "copy_cycle": run_copy_cycle();
       default: ;
     endcase
 
@@ -2043,7 +2303,7 @@ module aec_tb;
     fullrate = 0;
     source_mode = SOURCE_OFF;
     repeat (300) @(negedge clk);
-    if (sink_mode == SINK_CHECK && sink_next != sink_limit)
+    if (sink_mode != SINK_FREE && sink_next != sink_limit)
       fail($sformatf("%0d residual beats of %0d arrived", sink_next, sink_limit));
     if (stopped) $finish;
     $display("%s: %0d clk cycles", test_name, cycle);

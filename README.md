@@ -29,10 +29,10 @@ exactly only at one count; the two partitions are built side by side, and the to
 |---|---|---|---|
 | frame time (`FIGURE frame_cycles`) | 4,200 cycles | 4,145 | bench, test=workload (`signoff --only bench`) |
 | base-update loop, bin period | 29, 32 cycles | asserted on every bin, no firing | every bench run |
-| clock gates | open for every beat, closed between frames | 11 gates in 11 of 11 runs; fails on 2 planted gate faults | CI, `make ci-clock-gates` (runs/power.rst) |
+| clock gates | open for every beat, closed between frames | 11 gates in 12 of 12 runs; fails on 2 planted gate faults | CI, `make ci-clock-gates` (runs/power.rst) |
 | power at TT, block, averaged over an 8 ms frame | none in the specification | 19.0 mW (idle 18.9 mW, leakage 4.7 mW, workload 252.3 mW for 4,145 cycles) | `make report-power` (runs/power.rst) |
-| testbench runs | all pass, 12 at most, 40 s | 11 of 11, 11.7 s of simulation | `signoff --only bench` |
-| coverage, lines and branches | 90% | 99.6% lines, 98.5% branches | CI, `signoff --only coverage` |
+| testbench runs | all pass, 12 at most, 40 s | 12 of 12, 10.9 s of simulation (with test=copy_cycle) | `signoff --only bench` |
+| coverage, lines and branches | 90% | 99.6% lines, 96.5% branches | CI, `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (survivors in runs/mutants.rst) | CI, `signoff --only mutants` |
 | planted faults | fail the bench | 2 of 2 | CI, `signoff --only faults` |
 | placed WNS at SS, aec_lane | -45 ps | +0.6 ps | runs/partition_route.rst |
@@ -110,7 +110,6 @@ Open (each with its figure in signoff/pending):
 * The model's ERLE-rise check misses (4.2 dB against 5 dB in 40 frames). The target asks for a faster rate than
   NLMS with 32 weights a bin reaches at any step (floating-point NLMS gains 3.7 dB on the same scene), and neither
   the 0.5 step limit, the normaliser nor the deviation filter's share brings it to 5 dB (runs/model_erle_rise.rst).
-* Review row L8 (a register write in the frame's copy cycle) has no bench run.
 
 ## Building and testing
 
