@@ -158,7 +158,7 @@ $(TOP_BUILD)/results/5_3_fillcell.odb: $(TOP_BUILD)/results/5_1_grt.odb
 # ECO_TAP_SPREAD_PS ahead of the latest,
 # which leaves 4 ps of the plan's 20 for the reroute. Each step's stamp holds its own repair and the
 # arguments, so a step added at the end reruns only itself.
-TOP_ECO_STEPS = design all keep
+TOP_ECO_STEPS = design all keep balance mend
 # The ECO's incremental routes were once run without the first route's layer choice, which was given
 # to the global route stage alone: a net that the design step's repair added between the east
 # channel and the strip was routed on M2 to M4 over 257 um, for 153 um between its pins, and took
@@ -168,17 +168,30 @@ TOP_ECO_ARGS = ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=12 ECO_CLO
 	TOP_GRT_INCREMENTAL_ROUNDS=$(TOP_GRT_INCREMENTAL_ROUNDS) $(TOP_GLOBAL_ROUTE_ARG)
 TOP_ECO_SCRIPTS = scripts/top/eco.tcl scripts/extract.tcl scripts/top/clock_common.tcl \
 	scripts/top/global_route_pre.tcl scripts/partition_reports.tcl scripts/top/wire_rc.tcl
-# A step "keep" runs scripts/top/eco_keep.tcl, which its stamp counts too; the other steps' stamps
-# count the same files as before it was added.
-top_eco_script = $(if $(filter keep,$(1)),scripts/top/eco_keep.tcl,scripts/top/eco.tcl)
+# Steps "keep", "balance" and "mend" run scripts of their own, which their stamps count too; the other
+# steps' stamps count the same files as before they were added.
+top_eco_script = $(if $(filter keep balance mend,$(1)),scripts/top/eco_$(1).tcl,scripts/top/eco.tcl)
 # A keep step's hold repair is the hold mend of scripts/top/eco_keep.tcl: every endpoint under 12 ps
 # at either corner, the ECO's hold margin, gets BUFx2 cells on its own pin up to that margin, at
 # 10 ps of hold and 55 ps of setup a cell, the partitions' figures (designs/partition_eco.mk). Its
 # arguments join the keep step's alone, so the other steps' stamps stay as they were.
 TOP_ECO_KEEP_ARGS = ECO_HOLD_MEND_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_MEND_BELOW=12 ECO_HOLD_MEND_MARGIN=12 \
 	ECO_HOLD_MEND_GAIN_PS=10 ECO_HOLD_MEND_SETUP_PS=55
-top_eco_step_args = $(TOP_ECO_ARGS)$(if $(filter keep,$(1)), $(TOP_ECO_KEEP_ARGS))
-top_eco_step_scripts = $(TOP_ECO_SCRIPTS) $(filter scripts/top/eco_keep.tcl,$(call top_eco_script,$(1)))
+# The balance step takes the keep step's hold mend and three clock figures from flat timing on the
+# keep step's build (runs/top_balance.rst). The east leaf's registers must arrive at SS no earlier
+# than 478 ps, where the rest of that leaf begins, before the trees are shifted. Each leaf tree's
+# registers then arrive at 528 ps on the mean, the partitions' registers' mean (lanes 520.8 to 529.9
+# ps, shared 541.9 ps). The core inputs' capture registers with under 24 ps of setup arrive 24 ps
+# later again, which keeps the latest of them within 100 ps of the earliest clock pin flat, a lane
+# SRAM at 473.8 ps.
+TOP_ECO_BALANCE_ARGS = $(TOP_ECO_KEEP_ARGS) ECO_CLOCK_FLOOR_PS=478 ECO_CLOCK_FLOOR_AIM_PS=4 \
+	ECO_LEAF_TARGET_PS=528 ECO_INPUT_CLOCK_SHIFT_PS=24
+# The mend step reads the constraints afresh after the balance step and mends with the keep step's
+# figures. Its ceiling keeps every top register within 100 ps of the earliest clock pin flat (a lane
+# SRAM at 473.8 ps) with 12 ps left for the final extraction.
+TOP_ECO_MEND_ARGS = $(TOP_ECO_KEEP_ARGS) ECO_CLOCK_CEILING_PS=562
+top_eco_step_args = $(TOP_ECO_ARGS)$(if $(filter keep,$(1)), $(TOP_ECO_KEEP_ARGS))$(if $(filter balance,$(1)), $(TOP_ECO_BALANCE_ARGS))$(if $(filter mend,$(1)), $(TOP_ECO_MEND_ARGS))
+top_eco_step_scripts = $(TOP_ECO_SCRIPTS) $(filter scripts/top/eco_keep.tcl scripts/top/eco_balance.tcl scripts/top/eco_mend.tcl,$(call top_eco_script,$(1)))
 top_eco_input = $(if $(filter 1,$(1)),5_3_fillcell,5_4_eco_$(shell expr $(1) - 1))
 TOP_ECO_LAST = 5_4_eco_$(words $(TOP_ECO_STEPS))
 
