@@ -10,7 +10,11 @@ HANDOFF = $(BUILD)/handoff
 signoff: signoff-levels signoff-own
 	@echo "SIGNOFF TARGET PASS"
 
-signoff-levels: signoff-aec_lane signoff-aec_shared signoff-aec_top
+# The top's levels check reads the partitions' own sign-off reports of their GDS, so the top's run starts
+# once both have written theirs: run side by side with them (make -j3), it read the shared partition's
+# folder while that run had emptied it, and failed on levels alone.
+signoff-levels: signoff-aec_lane signoff-aec_shared
+	$(MAKE) signoff-aec_top
 
 # flow/top.mk picks the partitions' abstracts when it is read, so the top is made by a second make
 # once they exist, and never on the black-box views.
