@@ -156,13 +156,13 @@ the record of its figure, "failed" with the figure that misses, or "open" with w
      - Latency is budgeted at the registers, 280 ps within 15 ps at SS in both partition kinds, and the top's
        register groups get leaf trees with the same total latency.
      - own flat insertion and skew script (``make check-clock-insertion``), after the first clock tree, run on
-       the final views of the signed-off levels (runs/top_route_4.rst)
-     - failed: skew 108.1 ps against 100 ps over every flop and SRAM clock pin, from the top's east leaf (453.0
-       ps) to a shared partition SRAM (561.2 ps); insertion 561.2 ps against 595 ps (runs/top_route_4.rst, Own
-       checks on this build). The top's leaves average 479.0 to 514.8 ps at SS, ahead of the partitions'
-       registers, which sit about 290 ps behind taps of 227 to 236 ps. The H-tree tap spread is 9.1 ps
-       against 20 ps. On the top before the partitions' rebuild the skew read 85.6 ps
-       (runs/top_rebuild.rst).
+       the final views of the signed-off levels (runs/top_balance.rst)
+     - passed: skew 95.2 ps against 100 ps over every flop and SRAM clock pin, from a lane SRAM (473.8 ps) to
+       the core inputs' capture registers (569.0 ps); insertion 569.0 ps against 595 ps (runs/top_balance.rst,
+       Own checks on this build). On the keep step's build the top's leaves averaged 479.0 to 514.8 ps at SS,
+       ahead of the partitions' registers, and the skew read 108.1 ps (runs/top_route_4.rst); the balance and
+       mend ECO steps bring the leaves to the partitions' mean of 528 ps. The H-tree tap spread is 9.0 ps
+       against 20 ps.
    * - B3
      - The fakerams need 50 ps of hold on about 4,200 inputs. Buffering them takes about 21,000 hold buffers,
        over 10% of cell area (16% in the shared partition).
@@ -170,9 +170,9 @@ the record of its figure, "failed" with the figure that misses, or "open" with w
      - SRAM clock pins run up to 40 ps ahead of their registers, within the skew limit, and are hung on their
        register tree after clock-tree synthesis.
      - own hold-buffer area script (``make check-hold-buffers``), after the first clock tree, run on the final
-       databases of the signed-off levels (runs/top_route_4.rst)
-     - passed: hold buffers are 2.21% of the cell area in the lane, 1.12% in the shared partition and 1.08% at
-       the top, against 10% (runs/top_route_4.rst, Own checks on this build). The lane's SRAM clock pins run
+       databases of the signed-off levels (runs/top_balance.rst)
+     - passed: hold buffers are 2.21% of the cell area in the lane, 1.12% in the shared partition and 1.07% at
+       the top, against 10% (runs/top_balance.rst, Own checks on this build). The lane's SRAM clock pins run
        24.2 to 40.8 ps ahead of its registers (runs/partition_rebuild.rst).
    * - B4
      - At 0.145 um² a cell the first outlines were 58% and 54% full against the starting 54% and 52%, and the
@@ -187,10 +187,11 @@ the record of its figure, "failed" with the figure that misses, or "open" with w
      - minor
      - Budgets are stated after the derate (525 ps against 595 ps).
      - own flat insertion and skew script (``make check-clock-insertion``), after the first clock tree, run on
-       the final views of the signed-off levels (runs/top_route_4.rst)
-     - passed: insertion 561.2 ps with the 5% late derate against 595 ps, a margin of 33.8 ps, at a shared
-       partition SRAM (runs/top_route_4.rst, Own checks on this build). It is 36.2 ps over the 525 ps budget:
-       the tap trim delays every tap to within 16 ps of the latest.
+       the final views of the signed-off levels (runs/top_balance.rst)
+     - passed: insertion 569.0 ps with the 5% late derate against 595 ps, a margin of 26.0 ps, at a capture
+       register of ``u_ingress`` (runs/top_balance.rst, Own checks on this build). It is 44.0 ps over the 525 ps
+       budget: the tap trim delays every tap to within 16 ps of the latest, and the core inputs' capture
+       registers are clocked about 24 ps after the leaf trees' mean to meet their port budgets.
    * - B6
      - The 256x32 is 42 um tall and does not fit upright in the 24 um strip.
      - minor
@@ -205,8 +206,8 @@ the record of its figure, "failed" with the figure that misses, or "open" with w
      - The flow's SDC leaves ``scan_en`` and ``test_mode`` free, and only the sign-off modes set them.
      - sign-off timing in the shift mode at SS and FF
      - passed: every level passes sign-off's slack group in both modes at SS and FF (runs/signoff.csv): hold
-       +8.6 ps in the lane, +3.7 ps in the shared partition and +5.7 ps at the top (runs/shared_closure.rst,
-       runs/top_route_4.rst); the own flat check's shift-mode hold is +31.9 ps at SS and +6.5 ps at FF. In the
+       +8.6 ps in the lane, +3.7 ps in the shared partition and +10.9 ps at the top (runs/shared_closure.rst,
+       runs/top_balance.rst); the own flat check's shift-mode hold is +31.9 ps at SS and +10.9 ps at FF. In the
        shared partition and at the top the shift mode leaves no register clock pin without a clock and no
        endpoint unconstrained.
    * - L11
@@ -261,6 +262,8 @@ the record of its figure, "failed" with the figure that misses, or "open" with w
      - failed: with every partition loaded (39.95 mW a lane, 77.79 mW in the shared partition) the top's IR
        run on the signed-off top reads 30.20 mV on VDD and 32.90 mV on VSS against 14.0 mV, at the east
        mouth's rows whose via stacks the keep step removed (15.90 and 21.00 mV on its input); the stacked drop
-       is 3.78 to 5.09 mV at every partition copy and 30.18 and 32.91 mV at the top's own rows, against 21.0 mV
-       (runs/top_route_4.rst). Sign-off's ir run with the workload reads 0.90% and 1.02%. The bad input
+       is 3.78 to 5.09 mV at every partition copy and 30.18 and 32.91 mV at the top's own rows, against
+       21.0 mV (runs/top_balance.rst). A candidate grid reads 12.10 and 13.30 mV on the keep step's build
+       (runs/top_pdn_mouth.rst) and needs the top built again from its floorplan. Sign-off's ir run with the
+       workload reads 0.90% and 1.02%. The bad input
        (``make test-ir-check``) ran on the signed-off top and failed on its load, as it must.

@@ -113,24 +113,25 @@ for every build that passes its checks.
      - runs/partition_rebuild.rst, routed tree
    * - insertion from ``clk``, flat, derated, SS
      - 595 ps
-     - 561.2 ps at a shared partition SRAM (mean 523.8 ps over 24,829 sinks)
-     - runs/top_route_4.rst, ``make checks``, ``make report-clock``
+     - 569.0 ps at a capture register of ``u_ingress`` (mean 528.9 ps over 24,829 sinks)
+     - runs/top_balance.rst, ``make checks``, ``make report-clock``
    * - skew, flat
      - 100 ps
-     - 108.1 ps (not met), the top's ``u_egress.entry[709]`` at 453.0 ps to the SRAM at 561.2 ps
-     - runs/top_route_4.rst, ``make checks``
+     - 95.2 ps, a lane SRAM at 473.8 ps to ``u_ingress.beat_data[39]`` at 569.0 ps
+     - runs/top_balance.rst, ``make checks``
    * - H-tree tap spread at SS
      - 20 ps
-     - 9.1 ps, ``u_lane3`` at 227.2 ps to ``u_lane2`` at 236.2 ps
-     - runs/top_route_4.rst, ``make checks``
+     - 9.0 ps, ``u_lane3`` at 227.2 ps to ``u_lane2`` at 236.2 ps
+     - runs/top_balance.rst, ``make checks``
 
 By region at SS (``make report-clock`` on the signed-off levels' final netlists and parasitics), the top's own
-3,643 sinks average 499.4 ps (453.0 to 520.9), the lanes 520.7 to 529.8 ps and the shared partition 541.9 ps.
-At FF the whole block spans 294.2 to 372.7 ps, mean 345.9 ps. The skew miss is the top's early sinks
-against the shared partition's latest.
+3,643 sinks average 534.5 ps (498.5 to 569.0), the lanes 520.7 to 529.8 ps and the shared partition 541.9 ps.
+The top's leaf trees are delayed to the partitions' registers' mean, and the registers that capture the core
+inputs sit about 24 ps later again, which brings the latest sink. At FF the whole block spans 306.3 to 386.5
+ps, mean 349.1 ps.
 
-With the SoC balanced to 595 ps, the block's latest sink on this build is clocked 33.8 ps ahead of the
-neighbours' registers at SS, and its earliest 142.0 ps ahead. The port delays below are referred to the mean
+With the SoC balanced to 595 ps, the block's latest sink on this build is clocked 26.0 ps ahead of the
+neighbours' registers at SS, and its earliest 121.2 ps ahead. The port delays below are referred to the mean
 clock arrival at the block's own registers, not to 595 ps, so the SoC's timing of the stream paths must count
 that offset. It is best read from flat timing on the hand-off netlist and parasitics.
 
@@ -216,12 +217,11 @@ port's timing is relative to ``reg_clk`` alone. Its handshake crosses into the c
 SoC needs no timing relation between ``reg_clk`` and ``clk``. The scan budgets hold in both modes. In the
 functional mode only hold is timed on the scan ports.
 
-Against the mean clock arrival at the top's own registers, which sign-off uses at the top, every port meets
-its budget (setup +1.0 ps at SS, hold +5.7 ps at FF, runs/top_route_4.rst). Against the mean over every
-register of the block, which flat timing uses, the input paths into ``u_ingress`` miss setup by up to 22.3 ps
-at SS (see the open items): the flat mean, 523.8 ps, is 24.4 ps later than the top's own registers' mean of
-499.4 ps. Until it is closed, the SoC's maximum delay into the spectra inputs must be 22.3 ps under the 400 ps
-budget when it is referred to the block's flat mean clock arrival.
+Every port meets its budget against the mean clock arrival at the top's own registers, which sign-off uses at
+the top (setup +9.9 ps at SS, hold +10.9 ps at FF, runs/top_balance.rst), and against the mean over every
+register of the block, which flat timing uses (setup +2.4 ps at SS, hold +8.6 ps at FF). The two means now lie
+within a few picoseconds of each other (534.5 ps at the top's registers, 528.9 ps over the block), since the
+top's leaf trees are built to the partitions' latency.
 
 Test
 ====
@@ -319,12 +319,12 @@ Static drop must not exceed 3% of the nominal 0.7 V (21 mV) from the feed points
      - 2%
      - 6.31 mV (0.90%), passes
      - 7.13 mV (1.02%), passes
-     - runs/top_route_4.rst, sign-off
+     - runs/top_balance.rst, sign-off
    * - own IR run, top, partitions loaded, vectorless
      - 14.0 mV
      - 30.20 mV, not met
      - 32.90 mV, not met
-     - runs/top_route_4.rst, ``make ir-aec_top``
+     - runs/top_balance.rst, ``make ir-aec_top``
    * - lane, workload power from its M5 pins (the flow's vectorless 24.1 mV at 0.63 V is not this figure)
      - 7.0 mV
      - 3.52 mV
@@ -334,15 +334,17 @@ Static drop must not exceed 3% of the nominal 0.7 V (21 mV) from the feed points
      - 21.0 mV (3%)
      - 30.18 mV at the top's own rows, not met (5.09 mV at the worst partition copy)
      - 32.91 mV at the top's own rows, not met (4.49 mV at the worst partition copy)
-     - runs/top_route_4.rst, ``make ir-stack``
+     - runs/top_balance.rst, ``make ir-stack``
 
 The own IR run's worst points on the signed-off top are the rows at the strip's east mouth (x 325 to 327 um,
 y 29 to 43 um), whose M2-to-M5 via stacks the routed ECO took out to clear a routing fault; on the ECO step's
-input the same run read 15.90 and 21.00 mV. The run loads the top's own cells vectorless at SS.
+input the same run read 15.90 and 21.00 mV. The run loads the top's own cells vectorless at SS. A grid that
+feeds those rows from strap pairs on either side of the corner reads 12.10 and 13.30 mV on the keep step's
+build (runs/top_pdn_mouth.rst); it changes the PDN stage and needs the top built again.
 
-The block draws 252.2 mW on the workload at TT in the top's sign-off, counting each lane at the 39.95 mW and
+The block draws 252.4 mW on the workload at TT in the top's sign-off, counting each lane at the 39.95 mW and
 the shared partition at the 77.79 mW of their own sign-off runs (runs/signoff.csv). ``make report-power`` on
-the signed-off levels reads 4.67 mW of leakage and 18.78 mW idle for the block at TT, and 18.88 mW averaged
+the signed-off levels reads 4.67 mW of leakage and 18.99 mW idle for the block at TT, and 19.10 mW averaged
 over an 8 ms frame of 9,000,000 cycles of which 4,145 are busy.
 
 Hand-off views
@@ -417,10 +419,12 @@ view with ``csr_ack`` renamed, a LEF view with ``csr_ack`` turned to an input, a
 lost its definition, a GDS whose ``AND2x2_ASAP7_75t_R`` has lost its shapes, a SPEF with a net renamed, and the shift mode's file set to the functional mode. Each
 case must fail on the item it damages.
 
-The figures below come from ``make handoff`` on the signed-off levels (runs/top_route_4.rst, scripts of
-425a625), which copied every view, ran the top's sign-off again into its own folder (SIGNOFF PASS, 31
-passed, the same build) and then ``make check-views``. The check passed every item. The block's GDS holds
-the signed-off partitions' layouts, and every view is of that one build of each level.
+The figures below come from the release build (runs/top_balance.rst, scripts of b8916c4): the hand-off
+copies of every level (``make handoff-files-aec_lane handoff-files-aec_shared handoff-files-aec_top``) and then
+``make check-views``, after ``make signoff`` from a clean checkout had signed off all three levels on the same
+build. ``make handoff`` runs the same steps with the top's sign-off in front of them. The check passed every
+item. The block's GDS holds the signed-off partitions' layouts, and every view is of that one build of each
+level.
 
 .. list-table::
    :header-rows: 1
@@ -430,10 +434,10 @@ the signed-off partitions' layouts, and every view is of that one build of each 
      - result
    * - ``aec_top.v``
      - OpenSTA
-     - 244,729 cells linked, 33 SRAMs, 4 ``aec_lane`` and 1 ``aec_shared``
+     - 244,931 cells linked, 33 SRAMs, 4 ``aec_lane`` and 1 ``aec_shared``
    * - ``aec_top_flat.v``
      - Yosys, OpenSTA
-     - 244,729 cells linked, 33 SRAMs, as the hierarchical netlist
+     - 244,931 cells linked, 33 SRAMs, as the hierarchical netlist
    * - ``aec_top_slow.lib``, ``aec_top_fast.lib``
      - OpenSTA
      - 263 signal pins and ``VDD``, ``VSS``, matching the netlist
@@ -452,7 +456,7 @@ the signed-off partitions' layouts, and every view is of that one build of each 
        ``scan_en`` at 0 and 1
    * - ``aec_top.gds``
      - KLayout
-     - top cell ``aec_top``, 284 cells, 4 ``aec_lane`` and 1 ``aec_shared`` with layout, 33 SRAMs placed as
+     - top cell ``aec_top``, 285 cells, 4 ``aec_lane`` and 1 ``aec_shared`` with layout, 33 SRAMs placed as
        in the netlist. The three SRAM masters are empty cells (listed, see below)
 
 The SRAMs are placed as the netlist has them, but none has layout, in the block's GDS or in either
@@ -469,7 +473,7 @@ SRAM                   netlist  GDS  layout
 ``fakeram7_256x32``    1        1    none
 =====================  =======  ===  ==========
 
-The view check took about 8 minutes at two threads; the sign-off run inside ``make handoff`` took most of its hour.
+The view check took about 8 minutes at two threads.
 
 Open items
 ==========
@@ -483,27 +487,18 @@ beside it holds its figure.
    * - item
      - figure
      - record
-   * - ``flat-timing``
-     - flat setup -22.3 ps at SS in the functional mode on the top's input paths into ``u_ingress`` (TNS
-       -462.6 ps): flat, the port budgets' mean clock arrival is a lane register 23.6 ps later than the top's
-       reference; flat hold is met in both modes
-     - runs/top_route_4.rst
-   * - ``clock-skew``
-     - 108.1 ps at SS against 100 ps, from the top's east leaf (453.0 ps) to a shared partition SRAM (561.2 ps)
-     - runs/top_route_4.rst
    * - ``aec_top-ir-own``
-     - 30.20 mV on VDD and 32.90 mV on VSS against 14.0 mV, vectorless with the partitions loaded, at the east
-       mouth's rows whose via stacks the routed ECO removed (15.90 and 21.00 mV before)
-     - runs/top_route_4.rst
+     - 30.20 mV on VDD and 32.90 mV on VSS against 14.0 mV, vectorless with the partitions loaded, at the
+       east mouth's rows whose via stacks the routed ECO removed (15.90 and 21.00 mV before); a candidate grid
+       reads 12.10 and 13.30 mV (runs/top_pdn_mouth.rst)
+     - runs/top_balance.rst
    * - ``ir-stack``
      - 30.18 and 32.91 mV at the top's own rows against 21.0 mV; 3.78 to 5.09 mV at every partition copy
-     - runs/top_route_4.rst
+     - runs/top_balance.rst
    * - ``model-erle-rise``
      - the model's ERLE gains 4.2 dB from frames 0 to 9 to frames 30 to 39, against 5 dB
      - runs/model_erle_rise.rst
 
-Every level passes sign-off (runs/signoff.csv). For the SoC the flat port-budget miss is the one that reaches
-a port: the block's input paths meet their 400 ps budget against the top's own mean clock arrival, which
-sign-off uses, and miss it by up to 22.3 ps against the mean over every register of the block. The top's own
-IR miss is read with the feed points given under Power; sign-off's ir run with the workload and the bumps
-reads 0.90% on VDD and 1.02% on VSS.
+Every level passes sign-off (runs/signoff.csv), and no open item reaches a port. The top's own IR miss is read
+with the feed points given under Power; sign-off's ir run with the workload and the bumps reads 0.90% on
+VDD and 1.02% on VSS.

@@ -82,12 +82,20 @@ top_route_4 (all step)          aec_top     routed ECO        -9.8      -0.17   
 top_route_4 (keep, first run)   aec_top     routed ECO        -13.8     -0.02       +12   \-        0       \-
 top_route_4 (keep step)         aec_top     routed ECO        +3.0      0           +12   \-        0       \-
 top_route_4                     aec_top     sign-off          +1.0      0           +5.7  \-        0       3,887 (\-)
+top_balance (first balance)     aec_top     routed ECO        -14.1     -0.04       \-    \-        0       \-
+top_balance (balance step)      aec_top     routed ECO        +1.3      0           -1.7  \-        0       \-
+top_balance (read afresh)       aec_top     routed ECO        -0.7      0           -12   \-        0       \-
+top_balance (mend step)         aec_top     routed ECO        +9.9      0           +11   \-        0       \-
+top_balance                     aec_top     sign-off          +9.9      0           +11   \-        0       3,905 (\-)
 ==============================  ==========  ================  ========  ==========  ====  ========  ======  ===================
 
 \* The top's detailed route was stopped in its second pass, after 16,198 router markers in the first.
 
 \*\* Global routing did not converge and was stopped in its second set of rounds, 99 congested gcells in
 round 25. The run with the cones in the strip region stopped in global placement (``GPL-0305``).
+
+The row top_balance (first balance) gives flat timing on that step's extraction, and the row top_balance (read
+afresh) a new timing session on the balance step's extraction, with the constraints read on its clock.
 
 In the row top_route_3 (stopped) the DRC column counts the router's markers after its fifth round, when the
 route was stopped.
@@ -114,5 +122,5 @@ registers. reset_gate_starts.rst holds the reset runs on the partitions' gate ne
 starts. shared_closure.rst holds both partitions rebuilt from their tree step for the last slack and
 their sign-off, top_trial.rst the top built again on the previous partitions to judge the fixes for its
 markers, hold, taps and ECO, top_wire_rc.rst the top's wire figures fitted to its routed extraction,
-top_route_3.rst the top on the rebuilt partitions through global route, its repair there and a stopped detailed route, top_route_4.rst the top on the signed-off partitions through its routed ECO's three steps to its sign-off (aec_top_routed_4.png after two steps, aec_top_routed.png after the third), floorplan_rows.rst the shared partition's floorplan rows, ir_levels.rst the IR figures across the levels, and
+top_route_3.rst the top on the rebuilt partitions through global route, its repair there and a stopped detailed route, top_route_4.rst the top on the signed-off partitions through its routed ECO's first three steps to its sign-off (aec_top_routed_4.png after two steps), top_balance.rst the balance and mend steps that bring the top's clock to the partitions' and their sign-off (aec_top_routed.png), top_pdn_mouth.rst a candidate power grid for the east mouth, floorplan_rows.rst the shared partition's floorplan rows, ir_levels.rst the IR figures across the levels, and
 power.rst the clock-gate check and the power figures.

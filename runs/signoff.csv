@@ -26,16 +26,16 @@ aec_shared,synth_cells,58597
 aec_shared,timed_endpoints,24846
 aec_shared,wire_length_um,692939
 aec_top,bench_frame_cycles,4145
-aec_top,cell_area_um2,3887.31
+aec_top,cell_area_um2,3905.09
 aec_top,core_area_um2,151408
 aec_top,die_area_um2,154859
 aec_top,excepted_endpoints,1406
 aec_top,exceptions,10
-aec_top,hold_slack_ns,0.005744
+aec_top,hold_slack_ns,0.010899
 aec_top,max_delays_ns,0.889
 aec_top,period_ns,0.889
-aec_top,power_mw,252.187
-aec_top,setup_slack_ns,0.000994
+aec_top,power_mw,252.407
+aec_top,setup_slack_ns,0.009877
 aec_top,synth_cells,23617
 aec_top,timed_endpoints,16792
-aec_top,wire_length_um,454355
+aec_top,wire_length_um,454755

@@ -1,36 +1,51 @@
 # Changelog
 
-## Unreleased
+## 1.0
 
-Release 1.0 is not tagged: every level passes sign-off and `signoff run --release` (not recorded), but three
-own checks miss on the signed-off build and the levels were not built from one clean checkout. What stands at this commit, each open item with its
-figure and its cause (signoff/pending holds the rows):
+Release 1.0, to be tagged `v1.0` once the top's release run passes on the corrected record. `make signoff` ran from a clean checkout of b8916c4 at the pinned thread counts
+over the content-stamped build; its top run, started beside the partitions' with `-j3`, failed on its levels
+check alone and passed when run again after them (the target now orders them). `signoff run --release` ran
+on every level in folders of their own.
 
-Signed off:
+Signed off (SIGNOFF PASS, recorded in runs/signoff.csv; `--release` PASS on the partitions, the top's repeated):
 
-- aec_lane, SIGNOFF PASS at its final outline (142.128 x 152.55 um), recorded in runs/signoff.csv: setup
-  +2.3 ps at SS, hold +8.6 ps at FF, die area at its goal of 21,682 um2 (runs/shared_closure.rst).
-- aec_shared, SIGNOFF PASS at its final outline (169.02 x 282.15 um), recorded in runs/signoff.csv: setup
-  +7.6 ps at SS, hold +3.7 ps at FF, die area at its goal of 47,689 um2 (runs/shared_closure.rst).
-- aec_top, SIGNOFF PASS on the signed-off partitions, recorded in runs/signoff.csv: setup +1.0 ps at SS, hold
-  +5.7 ps at FF, no router marker, routing, drc and lvs clean, ir 0.90% and 1.02% with the workload, die area
-  at its goal of 154,860 um2 (runs/top_route_4.rst).
+- aec_lane at its final outline (142.128 x 152.55 um): setup +2.3 ps at SS, hold +8.6 ps at FF, die area at
+  its goal of 21,682 um2 (runs/shared_closure.rst).
+- aec_shared at its final outline (169.02 x 282.15 um): setup +7.6 ps at SS, hold +3.7 ps at FF, die area at
+  its goal of 47,689 um2 (runs/shared_closure.rst).
+- aec_top on the signed-off partitions, after five routed ECO steps: setup +9.9 ps at SS, hold +10.9 ps
+  at FF, no router marker, routing, drc and lvs clean, ir 0.90% and 1.02% with the workload, die area
+  at its goal of 154,860 um2 (runs/top_balance.rst).
 
-Open:
+Own checks on that build, all passed but one: flat timing in both modes (setup +2.4 ps at SS, hold +8.6 ps at
+FF, cross-partition hold +20.7 ps), clock insertion 569.0 ps, skew 95.2 ps, tap spread 9.0 ps, hold buffers
+under 2.3% and SLVT under 18% at every level, the partitions' utilization, and the scan shift through all 16
+chains.
 
-- Flat setup -22.3 ps at SS on the top's input paths: flat, the port budgets' mean clock arrival is a lane
-  register 23.6 ps later than the top's reference, since the top's leaves sit ahead of the partitions'
-  registers.
-- Flat skew 108.1 ps against 100 ps: the top's east leaf (from 453.0 ps) against the shared partition's
-  SRAMs (561.2 ps).
-- The top's own vectorless IR, 30.20 mV VDD and 32.90 mV VSS against 14.0 mV, and the stacked drop at the
-  top's rows (30.18 and 32.91 mV against 21.0 mV): the east mouth's via stacks that the keep step removed fed
-  those rows (15.90 and 21.00 mV before).
+Open, each with its figure and cause (signoff/pending holds the rows):
+
+- The top's own vectorless IR, 30.20 mV VDD and 32.90 mV VSS against 14.0 mV, and the stacked drop at
+  the top's rows (30.18 and 32.91 mV against 21.0 mV). The keep step took the east mouth's via
+  stacks out to clear a routing fault, and the grid missed the limit before that (15.90 and 21.00 mV). A
+  candidate grid reads 12.10 and 13.30 mV (runs/top_pdn_mouth.rst); it changes the PDN stage, so the top must
+  be built again from its floorplan.
 - The model's ERLE rise, 4.2 dB against 5 dB over 40 frames, beyond the rate of NLMS with 32 weights a bin
   (runs/model_erle_rise.rst).
-- Review row L8 has no bench run.
 
-Added since the last landing:
+Added for 1.0:
+
+- The top's routed ECO steps `balance` and `mend` (scripts/top/eco_balance.tcl, scripts/top/eco_mend.tcl):
+  the east leaf's early group lifted, the three leaf trees delayed to the partitions' registers' mean, the
+  core inputs' capture registers clocked one buffer later, then the constraints read afresh, the capture
+  branches trimmed under a ceiling, setup by sizing and hold by delay cells on the hold paths' data pins.
+  Flat setup went from -22.3 to +2.4 ps and the flat skew from 108.1 to 95.2 ps (runs/top_balance.rst).
+- `test=copy_cycle`, a bench run that writes CTRL, MU and DELTA around the shadow copy cycle (review row L8).
+- A candidate power grid for the east mouth, judged at global route and with the own IR run, not in the flow
+  (runs/top_pdn_mouth.rst).
+
+## Before 1.0
+
+Added on the way to 1.0:
 
 - The top's third routed ECO step `keep` (scripts/top/eco_keep.tcl): the east mouth's supply via stacks out,
   setup by sizing (a cell that only changes flavour keeps its wiring), hold by delay cells on the endpoints'

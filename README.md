@@ -11,13 +11,14 @@ one shared partition and four copies of a mic-pair lane, 33 SRAMs in all.
 
 The design is described in doc/ (pennyroyal-aec design specification, interface specification, integration
 notes and the design review table). **All three levels pass sign-off** (SIGNOFF PASS, recorded in
-runs/signoff.csv): the lane and the shared partition (runs/shared_closure.rst), and the top on them, built from
-its floorplan and through three routed ECO steps (runs/top_route_4.rst, scripts of 425a625): setup +1.0 ps at
-SS, hold +5.7 ps at FF, no router marker, no DRC or LVS fault. The block is **not fully signed off**: three own
-checks miss on that build, the flat port budgets (setup -22.3 ps on the top's input paths), the flat skew
-(108.1 ps) and the top's own vectorless IR run (30.20 mV against 14.0 mV, which the ECO's removal of the
-east mouth's supply via stacks doubled), and the levels were not built from one clean checkout. Figures in the
-table name the run that made them; the top's picture is that build's.
+runs/signoff.csv by sign-off runs from a clean checkout of b8916c4, runs/top_balance.rst): the lane and the shared partition
+(runs/shared_closure.rst), and the top on them, built from its floorplan and through five routed ECO steps
+(runs/top_route_4.rst, runs/top_balance.rst): setup +9.9 ps at SS, hold +10.9 ps at FF, no router marker,
+no DRC or LVS fault. `signoff run --release` passes on the partitions; the top's release run is repeated on the corrected record: its first run passed 29 items and failed only the record comparison, against the power that the race-broken run had recorded without the shared partition's share. Every own check passes on that build but
+one: the top's own vectorless IR run (30.20 mV against 14.0 mV), since the keep step took the east mouth's
+supply via stacks out to clear a routing fault; a grid that feeds those rows instead is judged in
+runs/top_pdn_mouth.rst and needs the top built again from its floorplan. Figures in the table name the run
+that made them; the top's picture is that build's.
 
 Each level runs at a pinned thread count (`CORES_aec_lane` 7, `CORES_aec_shared` 8, `CORES_aec_top` 8 in the
 Makefile, and `TOP_ROUTE_CORES` 14 for the top's routing stages in flow/top.mk), since a flow run repeats
@@ -30,7 +31,7 @@ exactly only at one count; the two partitions are built side by side, and the to
 | frame time (`FIGURE frame_cycles`) | 4,200 cycles | 4,145 | bench, test=workload (`signoff --only bench`) |
 | base-update loop, bin period | 29, 32 cycles | asserted on every bin, no firing | every bench run |
 | clock gates | open for every beat, closed between frames | 11 gates in 12 of 12 runs; fails on 2 planted gate faults | CI, `make ci-clock-gates` (runs/power.rst) |
-| power at TT, block, averaged over an 8 ms frame | none in the specification | 19.0 mW (idle 18.9 mW, leakage 4.7 mW, workload 252.3 mW for 4,145 cycles) | `make report-power` (runs/power.rst) |
+| power at TT, block, averaged over an 8 ms frame | none in the specification | 19.1 mW (idle 19.0 mW, leakage 4.7 mW, workload 252.4 mW for 4,145 cycles) | `make report-power` (runs/handoff/power.rst), sign-off power |
 | testbench runs | all pass, 12 at most, 40 s | 12 of 12, 10.9 s of simulation (with test=copy_cycle) | `signoff --only bench` |
 | coverage, lines and branches | 90% | 99.6% lines, 96.5% branches | CI, `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (survivors in runs/mutants.rst) | CI, `signoff --only mutants` |
@@ -41,23 +42,23 @@ exactly only at one count; the two partitions are built side by side, and the to
 | cells after synthesis, aec_lane (estimate 19,000) | 57,000 (1.5 x 38,000) | 37,400 | build log, synth_stat |
 | cells after synthesis, aec_shared (estimate 22,000) | 66,000 (1.5 x 44,000) | 58,884 | build log, synth_stat |
 | cells after synthesis, aec_top own (estimate 12,000) | 36,000 (1.5 x 24,000) | 23,401 | build log, synth_stat |
-| scan chains | 16 at the top, every chain shifts | 16 of 16 shift through (final netlists of the signed-off levels) | runs/top_route_4.rst, `make scan-shift-aec_top` |
-| H-tree tap spread at SS | 20 ps | 9.1 ps routed (u_lane0 227.5, u_lane1 228.0, u_lane2 236.2, u_lane3 227.2, u_shared 232.3 ps) | runs/top_route_4.rst, `make checks` |
+| scan chains | 16 at the top, every chain shifts | 16 of 16 shift through (final netlists of the signed-off levels) | runs/top_balance.rst, `make scan-shift-aec_top` |
+| H-tree tap spread at SS | 20 ps | 9.0 ps routed (u_lane0 227.5, u_lane1 228.0, u_lane2 236.2, u_lane3 227.2, u_shared 232.2 ps) | runs/top_balance.rst, `make checks` |
 | partition tree latency | 280 ps within 15 ps | routed means 272.6 ps (lane), 291.1 ps (shared) | runs/partition_rebuild.rst, reports/6_final_insertion.rpt |
-| clock insertion, flat, derated | 595 ps | 561.2 ps (a shared partition SRAM) on the final netlists and parasitics | runs/top_route_4.rst, `make checks` |
-| skew, flat | 100 ps | 108.1 ps (the top's east leaf at 453.0 ps to a shared partition SRAM at 561.2 ps), not met | runs/top_route_4.rst, `make checks` |
-| hold-buffer area | under 10% of cell area | 2.21% lane, 1.12% shared, 1.08% top | runs/top_route_4.rst, `make checks` |
-| SLVT share | 25% of cells | 10.5% lane, 17.5% shared, 7.1% top | runs/top_route_4.rst, `make checks` |
+| clock insertion, flat, derated | 595 ps | 569.0 ps (an input capture register of u_ingress) on the final netlists and parasitics | runs/top_balance.rst, `make checks` |
+| skew, flat | 100 ps | 95.2 ps (a lane SRAM at 473.8 ps to u_ingress's capture registers at 569.0 ps) | runs/top_balance.rst, `make checks` |
+| hold-buffer area | under 10% of cell area | 2.21% lane, 1.12% shared, 1.07% top | runs/top_balance.rst, `make checks` |
+| SLVT share | 25% of cells | 10.5% lane, 17.5% shared, 7.8% top | runs/top_balance.rst, `make checks` |
 | utilization after routing | plan 54% lane, 52% shared, within 3 points | 54.0% lane, 53.6% shared | runs/shared_closure.rst, `make check-utilization` |
-| flat timing, final netlists and parasitics | setup and hold met | setup -22.3 ps at SS in func on the top's input paths (the flat mean clock arrival is 23.6 ps later than the top's), not met; hold met in both modes (worst +6.5 ps at FF, shift); cross-partition hold +19.0 ps | runs/top_route_4.rst, `make checks` |
-| top IR, own run with partition loads | 14.0 mV a rail | 30.20 mV VDD, 32.90 mV VSS, vectorless, at the east mouth's rows (15.90 and 21.00 mV before the keep step), not met; sign-off's ir with the workload 0.90% and 1.02% | runs/top_route_4.rst, `make ir-aec_top` |
-| IR stacked, top plus partition | 21.0 mV (3%) a rail | 30.18 mV VDD, 32.91 mV VSS at the top's own rows (the own IR run above), not met; 3.78 to 5.09 mV at every partition copy | runs/top_route_4.rst, `make ir-stack` |
+| flat timing, final netlists and parasitics | setup and hold met | setup +2.4 ps at SS (func), +9.9 ps (shift); hold +8.6 ps at FF (func), +10.9 ps (shift); cross-partition hold +20.7 ps | runs/top_balance.rst, `make checks` |
+| top IR, own run with partition loads | 14.0 mV a rail | 30.20 mV VDD, 32.90 mV VSS, vectorless, at the east mouth's rows, not met; 12.10 and 13.30 mV with the candidate grid of runs/top_pdn_mouth.rst on the signed-off keep build; sign-off's ir with the workload 0.90% and 1.02% | runs/top_balance.rst, `make ir-aec_top` |
+| IR stacked, top plus partition | 21.0 mV (3%) a rail | 30.18 mV VDD, 32.91 mV VSS at the top's own rows (the own IR run above), not met; 3.78 to 5.09 mV at every partition copy | runs/top_balance.rst, `make ir-stack` |
 | lane IR, workload from its pins | 7.0 mV (1%) | 3.52 mV VDD, 3.18 mV VSS (the flow's vectorless 24.1 mV at 0.63 V is not this figure) | runs/ir_levels.rst |
-| top routed | no DRC, timing met | 0 router markers after the third ECO step; its own extraction reads setup +3.0 ps at SS, hold +12.0 ps at FF, no slew pin | runs/top_route_4.rst |
+| top routed | no DRC, timing met | 0 router markers after the fifth ECO step; its own extraction reads setup +9.9 ps at SS, hold +11.3 ps at FF, no slew pin | runs/top_balance.rst |
 | aec_lane routed and repaired | no DRC, timing met | 0 DRC, setup +2.3 ps at SS, hold +8.6 ps, no slew miss (142.128 x 152.55 um) | runs/shared_closure.rst, `make signoff-aec_lane` |
-| sign-off, aec_lane | SIGNOFF PASS | **SIGNOFF PASS** (28 passed, die area goal met) at the final outline, recorded | runs/signoff.csv, runs/shared_closure.rst |
-| sign-off, aec_shared | SIGNOFF PASS | **SIGNOFF PASS** (28 passed, die area goal met): setup +7.6 ps at SS, hold +3.7 ps at FF, after a fourth ECO step that routes only the nets it changes; recorded | runs/signoff.csv, runs/shared_closure.rst |
-| sign-off, aec_top | SIGNOFF PASS | **SIGNOFF PASS** (30 passed, die area goal met): setup +1.0 ps at SS, hold +5.7 ps at FF, routing, drc and lvs clean, ir 0.90% VDD and 1.02% VSS; recorded | runs/signoff.csv, runs/top_route_4.rst |
+| sign-off, aec_lane | SIGNOFF PASS | **SIGNOFF PASS** (27 passed, die area goal met) at the final outline, recorded by `make signoff` at b8916c4 | runs/signoff.csv, runs/shared_closure.rst |
+| sign-off, aec_shared | SIGNOFF PASS | **SIGNOFF PASS** (27 passed, die area goal met): setup +7.6 ps at SS, hold +3.7 ps at FF; recorded by `make signoff` at b8916c4 | runs/signoff.csv, runs/shared_closure.rst |
+| sign-off, aec_top | SIGNOFF PASS | **SIGNOFF PASS** (29 passed, die area goal met): setup +9.9 ps at SS, hold +10.9 ps at FF, routing, drc and lvs clean, ir 0.90% VDD and 1.02% VSS; recorded at b8916c4, the run repeated after a race in `make -j3 signoff` | runs/signoff.csv, runs/top_balance.rst |
 
 Figures come from the runs that the last column names, on the commit that added them; the own checks' clock
 figures use placement parasitics and the black-box partition views at the top, so they are estimates.
@@ -72,9 +73,10 @@ Closed:
   pause and through isolated bursts at the largest step (runs/model_convergence.rst).
 * The whole RTL at full size with every unit and all 33 SRAMs; `LANE_CMACS` is 1. RTL freeze is declared
   (doc/specification.rst, RTL freeze).
-* The self-checking top-level testbench passes all 11 runs, the four-state run passes, and every clock gate is
+* The self-checking top-level testbench passes all 12 runs, the four-state run passes, and every clock gate is
   checked against the beats and frames of each run (runs/power.rst). Gate-level reset runs from random and
-  all-ones starts pass on both partitions' netlists (runs/reset_gate_starts.rst).
+  all-ones starts pass on both partitions' netlists (runs/reset_gate_starts.rst). A write in the shadow copy
+  cycle has its own run (test=copy_cycle, review row L8).
 * Scan is stitched at every level (16 chains), and the scan shift simulation pushes a pattern through every
   chain of the final netlists.
 * The lane is signed off (SIGNOFF PASS, recorded) at its final outline, rebuilt on the committed scripts.
@@ -85,26 +87,28 @@ Closed:
   placement follows the plan (runs/floorplan_rows.rst).
 * IR across the levels: the lane's 24.1 mV was the flow's vectorless figure at 0.63 V; at the workload from its
   pins it uses 3.52 mV of its 7.0 mV, and the stacked drop passes on both rails (runs/ir_levels.rst).
+* The top's clock against the partitions': the balance and mend ECO steps bring the top's leaf trees to the
+  partitions' registers' mean and clock the core inputs' capture registers later, so flat timing passes (setup
+  +2.4 ps at SS, was -22.3 ps) and so does the flat skew (95.2 ps, was 108.1 ps) (runs/top_balance.rst).
+* `make signoff` from a clean checkout of b8916c4 at the pinned thread counts: every level SIGNOFF PASS, recorded,
+  and every own check but the top's IR run passes. Run with `-j3`, the top's sign-off started beside the
+  partitions' and failed on its levels check alone; it passed when run again after them, and the target now
+  orders them (b7c1222). The same target on a clean checkout of a0a705a, the keep
+  step's build, recorded the same figures.
 * Hand-off reports: pins, port budgets, flat timing, clock insertion and taps, scan chains with a STIL file,
   and power (`make handoff-reports`), on the signed-off levels in runs/handoff/; `make handoff` loads every
-  view (check-views PASS on that build, integration notes, Hand-off views).
-* The release bars: `signoff run --release` passes on every level (not recorded, runs/top_route_4.rst).
+  view (check-views, integration notes, Hand-off views).
+* The release bars: `signoff run --release` passes on the partitions; the top's is repeated on the corrected record: its first run passed 29 items and failed only the record comparison, against the power that the race-broken run had recorded without the shared partition's share (runs/top_balance.rst).
 
 Open (each with its figure in signoff/pending):
 
-* Flat port budgets: flat setup -22.3 ps at SS on the top's input paths into u_ingress (TNS -462.6 ps). Flat,
-  the budgets' mean clock arrival is a lane register at 524.5 ps; at the top, where sign-off reads the
-  partitions as their timing views, it is a top register at 500.9 ps. The top's leaves sit ahead of the
-  partitions' registers (runs/top_route_4.rst).
-* Flat skew 108.1 ps against 100: the top's east leaf (453.0 to 510.1 ps) against the shared partition's SRAMs
-  (561.2 ps).
-* The top's own vectorless IR run (30.20 mV VDD, 32.90 mV VSS against 14.0 mV) and with it the stacked drop at
-  the top's own rows (30.18 and 32.91 mV against 21.0 mV). The keep step's removal of the east mouth's M2-to-M5
-  via stacks, which cleared the routing fault, raised it from 15.90 and 21.00 mV; the grid needs another feed
-  for those rows that keeps M3 and M4 free at the corner. Sign-off's ir run with the workload reads 0.90% and
-  1.02%.
-* The release build: the levels were built and signed off in turn on one machine, not from one clean checkout
-  of one commit, and `make signoff` has not run end to end on it.
+* The top's own vectorless IR run (30.20 mV VDD, 32.90 mV VSS against 14.0 mV) and with it the stacked drop
+  at the top's own rows (30.18 and 32.91 mV against 21.0 mV). The keep step's removal of the east mouth's
+  M2-to-M5 via stacks, which cleared the routing fault, raised it from 15.90 and 21.00 mV, and the grid missed
+  the limit before that too. A grid with the corner clear and three short strap pairs around it reads 12.10 and
+  13.30 mV on the signed-off keep build and routes at global route without overflow, but has had no detailed
+  route; it changes the PDN stage, so the top must be built again from its floorplan (runs/top_pdn_mouth.rst).
+  Sign-off's ir run with the workload reads 0.90% and 1.02%.
 * The global route's model of the strip's mouths, and the repair on the global routes that waits on it
   (`TOP_GRT_REPAIR`), stay open; the routed ECO's steps close the top without them.
 * The model's ERLE-rise check misses (4.2 dB against 5 dB in 40 frames). The target asks for a faster rate than
@@ -125,7 +129,15 @@ It checks the model and its vectors, runs the four-state reset simulation, runs 
 gate check bound in (seen to fail on its two bad inputs under tests/cases/clock_gate_*), runs
 `signoff run signoff/aec_top.toml --only lock,design,bench,coverage,mutants,faults`, takes the shared partition
 through global placement with the flow gate (seen to fail on its four bad inputs under tests/cases/flow_gate/) and
-the floorplan check, and runs `signoff run --early` on every level. A clean run (commit 27262ae, empty HOME) took 22.4 minutes on 15 cores shared with two layout runs.
+the floorplan check, and runs `signoff run --early` on every level. A clean run (commit dcf3887, empty HOME) took 28.4 minutes on 15 cores shared with two layout runs.
+
+The release is rebuilt from its tag with the same tools: check out `v1.0`, point `build/` at an empty folder
+(the three levels' results take about 7 GB, and each sign-off run writes a folder of its own beside them), and
+run `make signoff`. It builds both partitions side by side and then the top, each at its pinned thread count,
+runs sign-off on every level and then the own checks, and stops on the first miss (at present the top's own IR
+run). `signoff run signoff/NAME.toml --release --out build/signoff/NAME_rel` then applies the release bars to
+each level. The stages' logged run times add up to about nine hours on this machine's 15 cores; the target has
+not run from an empty build folder, only from clean checkouts over the content-stamped build.
 
 Other targets:
 
@@ -134,7 +146,7 @@ Other targets:
 | `make place-aec_lane`, `place-aec_shared`, `place-aec_top` | placed databases under build/ |
 | `make route-NAME`, `final-NAME`, `abstract-NAME` | a partition's routed database, GDS and timing views (slow, typical, fast) |
 | `make eco-NAME` | a partition's routed ECO steps (designs/partition_eco.mk), which `final-NAME` runs (runs/partition_rebuild.rst) |
-| `make eco-aec_top`, `make test-top-eco` | the top's routed ECO steps (TOP_ECO_STEPS in flow/top.mk: design, all, keep), which `final-aec_top` runs (runs/top_route_4.rst), and the keep step's bad input |
+| `make eco-aec_top`, `make test-top-eco` | the top's routed ECO steps (TOP_ECO_STEPS in flow/top.mk: design, all, keep, balance, mend), which `final-aec_top` runs (runs/top_route_4.rst, runs/top_balance.rst), and the bad inputs of the keep, balance and mend steps |
 | `make global-route-aec_top`, `final-aec_top` | the top through routing and GDS |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level, the own checks, the top's IR run and the scan shift simulation |
 | `make handoff`, `make check-views`, `make test-handoff-views` | each level's views under build/handoff: the partitions' GDS, LEF, Liberty, netlist, SPEF and SDC, and the block's merged GDS, hierarchical and flat netlists, SPEF at SS, FF and TT, one SDC a mode, and its own LEF and Liberty at SS and FF; every view loaded once (OpenSTA, OpenROAD, KLayout) into build/handoff/check/views.rst, with the kit's abstract-only SRAMs listed as empty cells (integration notes, Hand-off views); and the check's bad inputs |
