@@ -31,6 +31,8 @@ Open, each with its figure and cause (signoff/pending holds the rows):
   be built again from its floorplan.
 - The model's ERLE rise, 4.2 dB against 5 dB over 40 frames, beyond the rate of NLMS with 32 weights a bin
   (runs/model_erle_rise.rst).
+- The top's `signoff run --release` on the corrected record, and with it the `v1.0` tag: its first run failed
+  only the record comparison against the race-broken record (runs/top_balance.rst).
 
 Added for 1.0:
 
