@@ -194,7 +194,11 @@ figures as its runs before.
 
 The top's release run compares its figures with the record, and the record then held the race-broken run's
 power (174.62 mW, without the shared partition's 77.79 mW, whose report was missing when that run read it):
-"fail power_mw: 252.41, recorded as 174.62". Its other 29 items passed. A run on the corrected record (its own folder, 12 threads) passed every group it had finished, bench, gatesim, mutants, ir and the rest, but had not finished its DRC when this record was written. Release 1.0 is tagged once it passes.
+"fail power_mw: 252.41, recorded as 174.62". Its other 29 items passed. Run again on the corrected record, in a folder of its own::
+
+    SIGNOFF PASS aec_top: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+
+Release 1.0 is tagged ``v1.0`` on the commit that records it.
 
 Not done, and weaknesses found
 ------------------------------

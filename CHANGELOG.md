@@ -2,12 +2,12 @@
 
 ## 1.0
 
-Release 1.0, to be tagged `v1.0` once the top's release run passes on the corrected record. `make signoff` ran from a clean checkout of b8916c4 at the pinned thread counts
+Release 1.0, tagged `v1.0`. `make signoff` ran from a clean checkout of b8916c4 at the pinned thread counts
 over the content-stamped build; its top run, started beside the partitions' with `-j3`, failed on its levels
 check alone and passed when run again after them (the target now orders them). `signoff run --release` ran
 on every level in folders of their own.
 
-Signed off (SIGNOFF PASS, recorded in runs/signoff.csv; `--release` PASS on the partitions, the top's repeated):
+Signed off (SIGNOFF PASS, recorded in runs/signoff.csv; `--release` PASS on every level):
 
 - aec_lane at its final outline (142.128 x 152.55 um): setup +2.3 ps at SS, hold +8.6 ps at FF, die area at
   its goal of 21,682 um2 (runs/shared_closure.rst).
@@ -31,8 +31,6 @@ Open, each with its figure and cause (signoff/pending holds the rows):
   be built again from its floorplan.
 - The model's ERLE rise, 4.2 dB against 5 dB over 40 frames, beyond the rate of NLMS with 32 weights a bin
   (runs/model_erle_rise.rst).
-- The top's `signoff run --release` on the corrected record, and with it the `v1.0` tag: its first run failed
-  only the record comparison against the race-broken record (runs/top_balance.rst).
 
 Added for 1.0:
 

@@ -14,7 +14,7 @@ notes and the design review table). **All three levels pass sign-off** (SIGNOFF 
 runs/signoff.csv by sign-off runs from a clean checkout of b8916c4, runs/top_balance.rst): the lane and the shared partition
 (runs/shared_closure.rst), and the top on them, built from its floorplan and through five routed ECO steps
 (runs/top_route_4.rst, runs/top_balance.rst): setup +9.9 ps at SS, hold +10.9 ps at FF, no router marker,
-no DRC or LVS fault. `signoff run --release` passes on the partitions; the top's release run passed 29 items and failed only its record comparison, against the power that the race-broken run had recorded without the shared partition's share, and its run on the corrected record had not finished at this commit, so 1.0 is not tagged yet. Every own check passes on that build but
+no DRC or LVS fault. `signoff run --release` passes on every level (release 1.0, tag `v1.0`). Every own check passes on that build but
 one: the top's own vectorless IR run (30.20 mV against 14.0 mV), since the keep step took the east mouth's
 supply via stacks out to clear a routing fault; a grid that feeds those rows instead is judged in
 runs/top_pdn_mouth.rst and needs the top built again from its floorplan. Figures in the table name the run
@@ -98,7 +98,7 @@ Closed:
 * Hand-off reports: pins, port budgets, flat timing, clock insertion and taps, scan chains with a STIL file,
   and power (`make handoff-reports`), on the signed-off levels in runs/handoff/; `make handoff` loads every
   view (check-views, integration notes, Hand-off views).
-* The release bars: `signoff run --release` passes on the partitions; the top's failed only its record comparison against the race-broken record, and its run on the corrected record had not finished at this commit (runs/top_balance.rst).
+* The release bars: `signoff run --release` passes on every level, the top's on the corrected record (runs/top_balance.rst).
 
 Open (each with its figure in signoff/pending):
 
@@ -109,8 +109,6 @@ Open (each with its figure in signoff/pending):
   13.30 mV on the signed-off keep build and routes at global route without overflow, but has had no detailed
   route; it changes the PDN stage, so the top must be built again from its floorplan (runs/top_pdn_mouth.rst).
   Sign-off's ir run with the workload reads 0.90% and 1.02%.
-* The top's `signoff run --release` on the corrected record, and the `v1.0` tag after it (runs/top_balance.rst,
-  Sign-off).
 * The global route's model of the strip's mouths, and the repair on the global routes that waits on it
   (`TOP_GRT_REPAIR`), stay open; the routed ECO's steps close the top without them.
 * The model's ERLE-rise check misses (4.2 dB against 5 dB in 40 frames). The target asks for a faster rate than
