@@ -241,8 +241,9 @@ the record of its figure, "failed" with the figure that misses, or "open" with w
        transfer; the four-state run
      - passed: test=reset_cycles, which on the crossing before the fix sees an acknowledged write carried out
        again after the reset (planted as the sign-off fault ``csr_reset_repeat``). A stale completion answering
-       the next access cannot occur at these clock periods, since a repeated completion ends 3.56 ns after the
-       request falls and the register side first samples it 4.0 ns later.
+       the next access is ruled out by the minimum of ``reg_rst_n``, 8 ``reg_clk`` cycles and 6 ``clk`` cycles
+       with both clocks running (interface specification, Resets), which lets an access already in the
+       crossing complete inside the reset.
    * - B9
      - The 256x32 was planned at R90. Its abstract passes DRC and LVS turned, but a real memory in a FinFET
        process must keep the die's gate direction, so the fault would appear only when it is replaced.

@@ -7,8 +7,10 @@ pennyroyal-aec is delivered as one hard block in ASAP7, with a die of 481.572 x 
 residuals leave on the east edge, and the register port, clocks, resets and test ports are on the south edge.
 What is seen at the ports and registers is given in the interface specification.
 
-With ``m_axis_tready`` held high, a frame's residuals are complete within 4,200 ``clk`` cycles (about 3.7 us)
-of its last input beat, far inside the 8 ms frame. The testbench's workload run measures 4,145 cycles
+With ``m_axis_tready`` held high, a frame of ten whole packets has its residuals complete within 4,200 ``clk``
+cycles (about 3.7 us) of its last input beat, far inside the 8 ms frame. Zero fill adds 4 cycles for each
+missing reference beat and 1 for each missing microphone beat, about 1,050 cycles at worst, and a frame that an
+early channel 0 ends counts from the cycle in which that channel 0 is offered. The testbench's workload run measures 4,145 cycles
 (runs/signoff.csv). Between frames the block's partitions are clock-gated.
 
 Every level passes sign-off (SIGNOFF PASS, runs/signoff.csv): the partitions of runs/shared_closure.rst and
@@ -81,8 +83,10 @@ Clocks
      - 5.0 ns
      - asynchronous to ``clk``, clocks the register port's side of its crossing
 
-The SoC needs no timing relation between ``reg_clk`` and ``clk``. Both must run whenever their resets are
-asserted.
+The SoC needs no timing relation between ``reg_clk`` and ``clk``: either clock may run at any period no shorter
+than its functional one, at any ratio to the other. Both clocks must run whenever either reset is asserted, so
+``clk`` runs during ``reg_rst_n`` too (Resets). Either clock may stop while neither reset is asserted; the block
+resumes when it restarts, and a register access completes once both clocks run.
 
 Clock balance
 -------------
@@ -139,7 +143,7 @@ Resets
 ======
 
 Both resets are active low and asynchronous to every clock. Each passes through a two-flop synchroniser inside
-the block, and its clock must run while it is asserted.
+the block, and both clocks must run while either reset is asserted.
 
 .. list-table::
    :header-rows: 1
@@ -151,12 +155,12 @@ the block, and its clock must run while it is asserted.
      - 16 ``clk`` cycles (14.2 ns)
      - a clear pass of 256 cycles writes every SRAM, with ``s_axis_tready`` low; the block is then idle
    * - ``reg_rst_n``
-     - 8 ``reg_clk`` cycles (32 ns)
+     - 8 ``reg_clk`` cycles (32 ns) and 6 ``clk`` cycles (5.3 ns), with both clocks running
      - the register port accepts a new request
 
 At power-up both resets are asserted with their clocks running. When they are applied together, ``rst_n``
-must stay low for at least 4 ``reg_clk`` cycles and 4 ``clk`` cycles (19.6 ns) after ``reg_rst_n`` falls, on
-top of its own 16 cycles. The register side has then withdrawn any request, and the withdrawal has crossed,
+stays low for its own 16 ``clk`` cycles and until 4 ``reg_clk`` cycles and 4 ``clk`` cycles (19.6 ns) have
+passed since ``reg_rst_n`` fell. The register side has then withdrawn any request, and the withdrawal has crossed,
 before the core side of the crossing leaves reset. ``s_axis_tready`` is low from the second ``clk`` edge after
 ``rst_n`` falls, and ``csr_ack`` from the third ``reg_clk`` edge after ``reg_rst_n`` falls.
 

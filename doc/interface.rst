@@ -138,7 +138,8 @@ Frame alignment
 The block keeps its frames aligned to channel 0, so a reset in mid-frame or a lost packet costs at most one
 frame:
 
-* In idle, packets on channels other than 0 are dropped and each one counts in ``ERRORS.SYNC``. After the
+* In idle, packets on channels other than 0 are dropped and each one counts in ``ERRORS.SYNC``. Such a packet
+  belongs to no frame, sets no ``STATUS`` bit and does not stop the next frame's adaptation. After the
   core reset the block is idle, so it resumes at the next frame's channel 0. A packet that was cut by the reset
   is taken as a new packet on the channel that its first remaining beat carries.
 * In capture, a packet on channel 0 after the frame's first packet ends the frame early. It is not accepted:
@@ -174,6 +175,10 @@ Malformed packets
      - packet accepted and dropped, no frame starts
      - ``ERRORS.SYNC``
 
+A dropped packet's beats change no state: a reference beat that is dropped does not update the reference
+power. In capture, a dropped packet of the wrong length also counts in ``ERRORS.LEN`` and sets ``STATUS`` bit 8;
+in idle only ``ERRORS.SYNC`` counts.
+
 Every packet that capture accepts counts toward the ten, so capture ends with the tenth packet unless an early
 channel 0 ends it first. A channel that did not arrive
 has its whole slot or buffer written with zeros. A frame with any error runs without adaptation, and its
@@ -185,10 +190,13 @@ Residual output
 Residuals leave two bins a beat, one microphone at a time, in the order bin pairs 0 to 63 and within a pair
 microphones 0 to 7, 512 beats a frame. ``m_axis_tlast`` marks the frame's last beat. The output FIFO holds 16
 beats. While ``m_axis_tready`` is low the sequencer holds back bins, so the output only slows and nothing is
-lost. ``m_axis_tvalid`` is low during the core reset.
+lost. ``m_axis_tvalid`` is low from the second ``clk`` edge after ``rst_n`` falls.
 
 The frame time (``FIGURE frame_cycles``) runs from the acceptance of a frame's last input beat to the acceptance
-of its last residual beat, with ``m_axis_tready`` high. It must not exceed 4,200 cycles.
+of its last residual beat, with ``m_axis_tready`` high. For a frame of ten whole packets it must not exceed
+4,200 cycles. Zero fill adds 4 cycles for each missing reference beat and 1 for each missing microphone beat,
+about 1,050 cycles at worst. A frame that an early channel 0 ends counts from the cycle in which that channel 0
+is offered.
 
 Register port
 =============
@@ -238,7 +246,8 @@ Registers
      - 0x0000_0001
      - bit 0 clear pass, bit 1 idle, bit 2 capture (including the zero fill after the tenth packet), bit 3 process, bits 7:4 frame index, bit 8 length error in
        the last frame, bit 9 channel error in the last frame, bit 10 zero fill in the last frame, bit 11 ``EARLY``, the last frame
-       was ended by an early channel 0
+       was ended by an early channel 0; bits 11:8 describe the last frame whose capture, with its zero fill, has
+       ended
    * - 0x0014
      - ``ERRORS``
      - RW
@@ -276,18 +285,21 @@ Resets
      - every core flop, the register file, the core side of the register crossing, the output FIFO; then the
        clear pass of 256 cycles writes every SRAM
    * - ``reg_rst_n``
-     - 8 ``reg_clk`` cycles, with ``reg_clk`` running
+     - 8 ``reg_clk`` cycles and 6 ``clk`` cycles, with both clocks running
      - the register port's side of the crossing
 
-When both resets are applied together, as at power-up, ``rst_n`` must stay low for at least 4 ``reg_clk``
-cycles and 4 ``clk`` cycles after ``reg_rst_n`` falls, on top of its own minimum. The register side then has
+When both resets are applied together, as at power-up, ``rst_n`` stays low for its own 16 ``clk`` cycles and
+until 4 ``reg_clk`` cycles and 4 ``clk`` cycles have passed since ``reg_rst_n`` fell. The register side then has
 withdrawn its request and the withdrawal has crossed before the core side of the crossing leaves reset, so
 no state from before the resets can start an access.
 
 The core reset needs 2 cycles for its synchroniser, 2 for the fan-out tree, 2 at the partition, 1 for the clock
 gate enable and 1 for the gate, 8 in all, and the minimum doubles that. The register-side reset needs 2 cycles
-for its synchroniser and 1 for the port logic, 3 in all, and the minimum leaves margin for the core side to see
-a request withdrawn.
+for its synchroniser and 1 for the port logic, 3 in all. Its minimum also lets an access already in the
+crossing finish inside the reset: the request level falls on the third ``reg_clk`` edge, an access that the
+core side's synchroniser already holds completes up to three ``clk`` edges later, and the port sees that
+completion two ``reg_clk`` edges after that. The 6 ``clk`` cycles cover those three edges with margin, and with
+a slow ``clk`` they are the longer condition.
 
 No port accepts a transfer while the logic behind it is in reset. ``s_axis_tready`` is low from the second
 ``clk`` edge after ``rst_n`` falls until the clear pass has ended. ``csr_ack`` is low from the third ``reg_clk``

@@ -129,10 +129,11 @@ register ``MU`` (16-bit unsigned, ``MU / 65536`` is the normalised step) and the
 
 * ``delta = max(DELTA, 0x0001_0000)``. The floor is in hardware, so no register write can lower it.
 * ``denom = 16 * (P0 + P1) + delta``, formed at 38 bits. It cannot wrap at that width, and is at least ``2**16``.
-* ``n`` is the bit length of ``denom`` (17 to 38) and ``k = n - 16``.
+* ``n`` is the bit length of ``denom`` (17 to 37, since each ``P`` is at most ``2**31`` and ``DELTA`` below
+  ``2**32``) and ``k = n - 16``.
 * ``d = denom >> k``, so ``2**15 <= d < 2**16``.
 * ``q = floor((2**31 - 1) / d)``, so ``32768 <= q <= 65535``.
-* ``mu_m = (min(MU, 0x8000) * q) >> 16`` and ``mu_s = k - 1``.
+* ``mu_m = (min(MU, 0x8000) * q) >> 16`` and ``mu_s = k - 1``, at most 20.
 
 The truncation of ``denom`` to 16 bits overstates the step by at most one part in ``2**15``.
 
@@ -158,8 +159,8 @@ With adaptation disabled the weights are not written. The resulting step is
 Reference power
 ---------------
 
-Every reference beat updates the power of its two bins: ``pw = I*I + Q*Q`` (unsigned, at most ``2**31``) and
-``P' = P + ((pw - P) >>> 4)``, with the difference formed as a signed 33-bit value. ``P`` stays within
+Every reference beat that capture writes to the history updates the power of its two bins, and a dropped beat
+changes no state. The update is ``pw = I*I + Q*Q`` (unsigned, at most ``2**31``) and ``P' = P + ((pw - P) >>> 4)``, with the difference formed as a signed 33-bit value. ``P`` stays within
 ``[0, 2**31]``. Bin 0 uses the same formula.
 
 Error power
@@ -176,7 +177,7 @@ A frame runs through three phases.
 
 * Capture. The ten channels arrive as ten packets, channel 0 first and the rest in any order. Reference spectra go to the history slot of
   this frame in the shared partition, microphone spectra to the owning lane's buffer, and every reference beat
-  updates the reference power. Reference packets are taken at one beat in four cycles because each power
+  written to the history updates the reference power. Reference packets are taken at one beat in four cycles because each power
   update reads and writes two words on the single-port 256x32 SRAM.
 * Process. The sequencer launches bins 0 to 127 in order, one every 32 cycles (16 with ``LANE_CMACS`` = 2).
   Each bin runs the base-update loop below.
@@ -278,7 +279,11 @@ Frame time
 
 ``FIGURE frame_cycles`` counts from the acceptance of a frame's last input beat to the acceptance of its last
 residual beat with ``m_axis_tready`` high. It is about 25 cycles of start (step size of bin 0), 128 bins of 32
-cycles, and about 35 cycles of drain, near 4,160 against the limit of 4,200. With ``LANE_CMACS`` = 2 it halves.
+cycles, and about 35 cycles of drain, near 4,160 against the limit of 4,200. With ``LANE_CMACS`` = 2 it is near
+2,110 cycles, against the same limit. The limit holds for a frame of ten whole packets. Zero fill, which runs
+after capture, adds 4 cycles for each missing reference beat (the reference power SRAM's rate) and 1 for each
+missing microphone beat, about 1,050 cycles at worst. A frame that an early channel 0 ends counts from the
+cycle in which that channel 0 is offered.
 
 Backpressure
 ------------
@@ -991,7 +996,9 @@ give different residuals in every bin of the two frames after the one that the w
 
 Every run checks ``s_axis_tready`` between packets. It must stay low after a packet's last beat until the next
 first beat is offered, and within a frame it must rise in the following cycle, or after the 3 cycles that follow
-a reference beat. The rate of a dropped packet is not specified, so after one the testbench allows 4 cycles. Every run also checks the assumption behind the multicycle paths from ``rst_n``, ``test_mode``
+a reference beat. A dropped packet is taken at the rate of its channel. After a dropped packet the testbench
+allows the rise up to 4 cycles late, so it does not hold that rate exactly; this is a known weakness of the check.
+Every run also checks the assumption behind the multicycle paths from ``rst_n``, ``test_mode``
 and ``scan_en``, that each of them keeps its value for at least 6 ``clk`` cycles after it changes, and fails
 otherwise. A regs run with a core reset of 3 cycles (``+reset_pulse=3``) must fail on this check, and
 sign-off plants it as a fault.

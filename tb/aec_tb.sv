@@ -18,7 +18,7 @@ module aec_tb;
   localparam int MAX_FAILS = 20;
   localparam int STEADY_CYCLES = 6;             // multicycle 6/5 from scan_en, test_mode and rst_n
   localparam int BURST_MAX = 8;
-  localparam int DROP_RISE_SAMPLES = 4;         // rate after a dropped packet is not specified
+  localparam int DROP_RISE_SAMPLES = 4;         // looser than the interface, which takes a dropped packet at its channel's rate
   localparam int COPY_FRAMES = 3;               // frames of a copy cycle trial, from the clear pass
   localparam int COPY_EARLIEST = -9;            // offset at which the block leaves idle before the write is sampled
   localparam longint COPY_LEAD_PS = 40000;

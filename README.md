@@ -111,6 +111,9 @@ Open (each with its figure in signoff/pending):
   Sign-off's ir run with the workload reads 0.90% and 1.02%.
 * The global route's model of the strip's mouths, and the repair on the global routes that waits on it
   (`TOP_GRT_REPAIR`), stay open; the routed ECO's steps close the top without them.
+* The testbench allows `s_axis_tready` to rise up to 4 cycles late after a dropped packet, so it does not hold
+  the rate at which the interface takes a dropped packet (that of its channel) exactly (specification,
+  Verification). A known weakness of the bench; no run was added for it.
 * The model's ERLE-rise check misses (4.2 dB against 5 dB in 40 frames). The target asks for a faster rate than
   NLMS with 32 weights a bin reaches at any step (floating-point NLMS gains 3.7 dB on the same scene), and neither
   the 0.5 step limit, the normaliser nor the deviation filter's share brings it to 5 dB (runs/model_erle_rise.rst).
