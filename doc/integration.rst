@@ -95,10 +95,22 @@ Both partition kinds build their internal trees to 280 ps at SS from their clock
 top's H-tree and leaf trees then bring every flop and SRAM clock pin to at most 595 ps from ``clk``, read from
 derated flat timing at SS. Both figures are the specification's limits.
 
-The FFT engine and the beamformer are balanced to an insertion of 595 ps, and the SoC must balance the block
-to the same 595 ps, as a clock sink whose registers sit 595 ps behind its ``clk`` pin. We do not balance to
-the measured figure, because it will move with the builds that close the open items, while the limit holds
-for every build that passes its checks.
+The FFT engine and the beamformer are balanced to an insertion of 595 ps at SS. The SoC balances the block as
+a clock sink whose registers sit the block's mean clock arrival behind its ``clk`` pin, so that they are
+clocked with the neighbours' registers: the SoC's tree reaches the block's ``clk`` pin 595 ps less that mean
+after it reaches the FFT engine's and the beamformer's clock pins. On the delivered build the mean is 528.9 ps
+at SS, so the delay is 66.1 ps. At FF it is the neighbours' FF insertion less the block's FF mean of 349.1 ps;
+the specification gives the neighbours' insertion at SS only. Were their trees to scale from SS to FF as the
+block's does (349.1 / 528.9), their FF insertion would be 392.7 ps and the delay 43.6 ps. The mean follows
+each build, so the delay is taken again from each delivered build's clock report (``make report-clock``, the
+mean column of build/handoff/reports/clock.rst). The insertion limit of 595 ps is measured from the block's
+own ``clk`` pin.
+
+The port budgets (Port timing) count from the same mean, so with the block's registers so placed every stream
+port meets its 400 ps or 355 ps as signed off, and no part of either budget is left to the SoC. The block is
+placed at its neighbours' clock this way, rather than timed against a clock 595 ps behind its pin, because its
+registers' arrival is a property of each build, which the SoC's tree takes as the sink's latency as it does
+for any hard block, while the budgets and the flat timing that closes them stay those of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -134,10 +146,8 @@ The top's leaf trees are delayed to the partitions' registers' mean, and the reg
 inputs sit about 24 ps later again, which brings the latest sink. At FF the whole block spans 306.3 to 386.5
 ps, mean 349.1 ps.
 
-With the SoC balanced to 595 ps, the block's latest sink on this build is clocked 26.0 ps ahead of the
-neighbours' registers at SS, and its earliest 121.2 ps ahead. The port delays below are referred to the mean
-clock arrival at the block's own registers, not to 595 ps, so the SoC's timing of the stream paths must count
-that offset. It is best read from flat timing on the hand-off netlist and parasitics.
+So placed, the block's sinks at SS run from 55.1 ps ahead of the neighbours' registers to 40.1 ps after them
+(473.8 to 569.0 ps about the mean of 528.9 ps).
 
 Resets
 ======
@@ -189,7 +199,8 @@ Port timing
 ===========
 
 The block is timed with these external delays (constraints/aec_top.sdc). They are referred to the mean clock
-arrival at the block's registers, with minimum delays of 0. Every port is assumed to be driven by a
+arrival at the block's registers at the corner in use (528.9 ps at SS and 349.1 ps at FF on the delivered
+build), which the SoC places at its neighbours' registers (Clock balance), with minimum delays of 0. Every port is assumed to be driven by a
 ``BUFx2_ASAP7_75t_R`` and to drive 4 fF.
 
 .. list-table::
@@ -223,8 +234,8 @@ functional mode only hold is timed on the scan ports.
 
 Every port meets its budget against the mean clock arrival at the top's own registers, which sign-off uses at
 the top (setup +9.9 ps at SS, hold +10.9 ps at FF, runs/top_balance.rst), and against the mean over every
-register of the block, which flat timing uses (setup +2.4 ps at SS, hold +8.6 ps at FF). The two means now lie
-within a few picoseconds of each other (534.5 ps at the top's registers, 528.9 ps over the block), since the
+register of the block, which flat timing uses (setup +2.4 ps at SS, hold +8.6 ps at FF) and from which the
+SoC's delay under Clock balance is taken. The two means lie within a few picoseconds of each other (534.5 ps at the top's registers, 528.9 ps over the block), since the
 top's leaf trees are built to the partitions' latency.
 
 Test

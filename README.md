@@ -24,6 +24,13 @@ Each level runs at a pinned thread count (`CORES_aec_lane` 7, `CORES_aec_shared`
 Makefile, and `TOP_ROUTE_CORES` 14 for the top's routing stages in flow/top.mk), since a flow run repeats
 exactly only at one count; the two partitions are built side by side, and the top is routed alone.
 
+In the SoC, the block is balanced as a clock sink whose registers sit its mean clock arrival behind its `clk`
+pin: the SoC's tree reaches the block's `clk` pin 595 ps less that mean after the FFT engine's and the
+beamformer's clock pins, 66.1 ps at SS on the delivered build (mean 528.9 ps; at FF the neighbours' FF insertion
+less 349.1 ps), and the figure is taken again from each build's clock report. Against registers so clocked, the
+stream ports meet their 400 ps input and 355 ps output budgets as signed off, and the insertion limit of 595 ps
+holds from the block's own `clk` pin (integration notes, Clock balance and Port timing).
+
 ## Targets and results
 
 | target | limit | measured | run |
