@@ -70,7 +70,9 @@ a hierarchical pin, so a tap's arrival is the one at the nearest load of the ``c
 partition.
 
 Hold buffers are the instances that ``repair_timing -hold`` names ``holdN`` (the lane's placement repair
-logged ``Inserted 55 hold buffers``, and the database holds 55 ``HB4xp67`` named ``hold1`` on). Cell
+logged ``Inserted 55 hold buffers``, and the database holds 55 ``HB4xp67`` named ``hold1`` on) and those
+that the routed ECO steps' hold mend inserts as ``hold_mend_cellN`` (``insert_buffer -buffer_name
+hold_mend_cell``); the check prints each kind's count. Cell
 area and cell counts leave out macros, partitions, taps and fill. Utilization uses the floorplan check's
 own function and band, which now returns the figure to both scripts.
 
@@ -211,5 +213,7 @@ Not checked
   from its pin to that load.
 * Skew is the spread of late arrivals over all sinks, SRAMs included. It is not the launch-to-capture skew
   of related pairs.
-* Hold buffers are found by name alone. A buffer that another repair inserts for hold under another name
-  is not counted.
+* Hold buffers are found by name alone. The scripts insert hold buffers under the two names above only
+  (``repair_timing -hold`` and the ECO steps' ``insert_buffer -buffer_name hold_mend_cell``); a buffer that
+  another step inserted for hold under another name would not be counted, and a cell sized up for hold is
+  not a buffer and is not counted.

@@ -1,5 +1,21 @@
 # Changelog
 
+## Unreleased
+
+- Documents: the frame time's 4,200-cycle limit is stated for frames of ten whole packets, with the zero
+  fill's cost (4 cycles a missing reference beat, 1 a missing microphone beat) and where an early-ended
+  frame counts from; `reg_rst_n` needs 8 `reg_clk` cycles and 6 `clk` cycles with both clocks running;
+  the clocks' allowed periods and stops, both resets together, `STATUS` bits 11:8, dropped beats and
+  packets, the frame time with `LANE_CMACS` = 2 and `m_axis_tvalid`'s edge in a core reset are stated; the
+  step size's `denom` is 17 to 37 bits. The bench's 4-cycle allowance after a dropped packet is listed as
+  a weakness.
+- Integration notes: the SoC balances the block as a clock sink at its mean clock arrival, reaching its
+  `clk` pin 595 ps less that mean after the neighbours' clock pins (66.1 ps at SS on the delivered build),
+  so that the stream ports meet their budgets as signed off; the notes no longer hand the offset to the
+  SoC's timing.
+- The hold-buffer check counts the routed ECO steps' hold mend cells (`hold_mend_cellN`) as well as
+  `repair_timing -hold`'s (`holdN`), with a bad input of its own (tests/cases/checks_hold_mend_cells).
+
 ## 1.0
 
 Release 1.0, tagged `v1.0`. `make signoff` ran from a clean checkout of b8916c4 at the pinned thread counts
