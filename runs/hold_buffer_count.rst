@@ -1,0 +1,65 @@
+=========================================
+Hold-buffer count: the ECO steps' buffers
+=========================================
+
+Cause
+=====
+
+The own hold-buffer check (tools/checks/hold_buffers.py, ``make check-hold-buffers``) found hold buffers by
+the name that ``repair_timing -hold`` gives them, ``holdN``. The routed ECO steps' hold mend
+(scripts/eco.tcl, scripts/eco_keep.tcl, scripts/top/eco_keep.tcl, scripts/top/eco_balance.tcl and
+scripts/top/eco_mend.tcl) inserts its delay cells with ``insert_buffer -buffer_name hold_mend_cell``, which
+names them ``hold_mend_cellN`` (seen on a test database of the lane: ``hold_mend_cell1`` to ``3`` for three
+calls). The check never counted those, so the figures of 1.07% at the top and those of the partitions left
+out every buffer that an ECO step's mend inserted.
+
+Fix
+===
+
+The check counts both names and prints each kind's count. The scripts insert hold buffers under these two
+names only (``repair_timing -hold`` and the mend's ``insert_buffer``); a cell sized up for hold is not a
+buffer and is not counted.
+
+Bad input
+=========
+
+tests/cases/checks_hold_mend_cells adds 1,500 ``BUFx12f`` named ``holdN`` and 1,500 named
+``hold_mend_cellN`` to the placed lane (``make checks-case-hold_mend_cells``), so that each kind alone is
+under the limit and both together are over it:
+
+=================  ===========================================================================
+check              result on the case
+=================  ===========================================================================
+before the fix     PASS, 6.73% (1,504 buffers): "the check passed a bad input"
+after the fix      FAIL, 13.46% (1,504 by ``repair_timing -hold``, 1,500 by the ECO hold mend),
+                   "failed on hold_buffers/aec_lane as it must"
+=================  ===========================================================================
+
+The older case checks_hold_buffers (3,000 ``holdN``) still fails as it must.
+
+Shares on the signed-off build
+==============================
+
+The levels were built again from an empty build folder with ``make -j2 signoff`` on a clean checkout of
+e9d5cec (the scripts of b8916c4 and the release 1.0 build), at the pinned thread counts. The lane came out
+identical to its record in runs/signoff.csv (cell area 5,291.55 um2, 282,022 um of wire, 39.95 mW) and
+passed sign-off again (SIGNOFF PASS, 27 passed). The shared partition's final database has the cell area of
+its record (7,938.0 um2 against 7,937.96). The shared partition's ECO step outputs were counted too (below). No
+partition database holds a mend cell, and the steps' logs agree (``ECO hold mend: 0 cells`` in every
+partition step that mends).
+
+==========  =================  =======  ====================  ====================
+level       share (limit 10%)  buffers  by repair_timing      by the ECO hold mend
+==========  =================  =======  ====================  ====================
+aec_lane    2.21%              1,604    1,604                 0
+aec_shared  1.12%              1,220    1,220                 0
+==========  =================  =======  ====================  ====================
+
+The shared partition's steps, counted on each step's output: 1.04% after the route and after the design step
+(1,132 buffers), 1.10% after the setup step (1,192), 1.11% after the all step (1,207), 1.12% final (1,220).
+
+The top was not counted: its rebuild from the floorplan on these partitions had not run when this record was
+written. Its figure of 1.07% (runs/top_balance.rst) was counted before the check saw the mend's cells; the
+balance and mend steps logged 55 and 95 of them (``ECO hold mend: 55 cells on 55 endpoints``, ``95 cells on
+79 endpoints``), and the keep step's count is not in the records. At 0.073 um2 a cell, were they all BUFx2,
+the 150 would add about 0.3 points, about 1.4% in all: an estimate, not a count.
