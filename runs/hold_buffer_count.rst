@@ -43,8 +43,8 @@ Shares on the signed-off build
 The levels were built again from an empty build folder with ``make -j2 signoff`` on a clean checkout of
 e9d5cec (the scripts of b8916c4 and the release 1.0 build), at the pinned thread counts. The lane came out
 identical to its record in runs/signoff.csv (cell area 5,291.55 um2, 282,022 um of wire, 39.95 mW) and
-passed sign-off again (SIGNOFF PASS, 27 passed). The shared partition's final database has the cell area of
-its record (7,938.0 um2 against 7,937.96). The shared partition's ECO step outputs were counted too (below). No
+passed sign-off again (SIGNOFF PASS, 27 passed). The shared partition came out with every figure of its record in
+runs/signoff.csv (13 figures, cell area 7,937.96 um2) and passed sign-off again (SIGNOFF PASS, 27 passed). The shared partition's ECO step outputs were counted too (below). No
 partition database holds a mend cell, and the steps' logs agree (``ECO hold mend: 0 cells`` in every
 partition step that mends).
 
