@@ -58,8 +58,22 @@ aec_shared  1.12%              1,220    1,220                 0
 The shared partition's steps, counted on each step's output: 1.04% after the route and after the design step
 (1,132 buffers), 1.10% after the setup step (1,192), 1.11% after the all step (1,207), 1.12% final (1,220).
 
-The top was not counted: its rebuild from the floorplan on these partitions had not run when this record was
-written. Its figure of 1.07% (runs/top_balance.rst) was counted before the check saw the mend's cells; the
-balance and mend steps logged 55 and 95 of them (``ECO hold mend: 55 cells on 55 endpoints``, ``95 cells on
-79 endpoints``), and the keep step's count is not in the records. At 0.073 um2 a cell, were they all BUFx2,
-the 150 would add about 0.3 points, about 1.4% in all: an estimate, not a count.
+The top's rebuild on these partitions (``make signoff-aec_top``, same clean checkout and cache, 8 threads and
+14 for routing) has run from synthesis through its route and its first two ECO steps; its log of the all step
+reads the recorded figures of that step (runs/top_route_4.rst: SS setup -9.8 ps, total -169.0 ps on 55
+endpoints, SS hold +13.8 ps, 148 router markers). Counted on each step's output with the check:
+
+=======================  =================  =======  ====================  ====================
+top, step output         share (limit 10%)  buffers  by repair_timing      by the ECO hold mend
+=======================  =================  =======  ====================  ====================
+route (5_3_fillcell)     0.58%              301      301                   0
+design step (5_4_eco_1)  0.57%              301      301                   0
+all step (5_4_eco_2)     1.08%              574      574                   0
+=======================  =================  =======  ====================  ====================
+
+Not yet counted: the keep, balance and mend steps and the final database, which are where the mend inserts
+its cells. The design and all steps took 95 and 90 minutes on this rebuild, and the three later steps had
+not ended when this record was written. The earlier figure of 1.07% (runs/top_balance.rst) was counted before the check saw the
+mend's cells; the balance and mend steps logged 55 and 95 of them (``ECO hold mend: 55 cells on 55
+endpoints``, ``95 cells on 79 endpoints``), and the keep step's count is not in the records. At 0.073 um2 a
+cell, were they all BUFx2, the 150 would add about 0.3 points, about 1.4% in all: an estimate, not a count.

@@ -54,7 +54,7 @@ holds from the block's own `clk` pin (integration notes, Clock balance and Port 
 | partition tree latency | 280 ps within 15 ps | routed means 272.6 ps (lane), 291.1 ps (shared) | runs/partition_rebuild.rst, reports/6_final_insertion.rpt |
 | clock insertion, flat, derated | 595 ps | 569.0 ps (an input capture register of u_ingress) on the final netlists and parasitics | runs/top_balance.rst, `make checks` |
 | skew, flat | 100 ps | 95.2 ps (a lane SRAM at 473.8 ps to u_ingress's capture registers at 569.0 ps) | runs/top_balance.rst, `make checks` |
-| hold-buffer area, every hold buffer (`holdN` and the ECO steps' `hold_mend_cellN`) | under 10% of cell area | 2.21% lane (1,604 buffers, none from the ECO mend), 1.12% shared (1,220, none from the ECO mend), counted on the levels rebuilt from an empty build folder; top 1.07% counted before the check saw the mend's cells, which the balance and mend steps logged 55 and 95 of (about 1.4% with them if they are BUFx2, an estimate); the top's full count waits for its rebuild | runs/hold_buffer_count.rst, `make check-hold-buffers` |
+| hold-buffer area, every hold buffer (`holdN` and the ECO steps' `hold_mend_cellN`) | under 10% of cell area | 2.21% lane (1,604 buffers, none from the ECO mend), 1.12% shared (1,220, none from the ECO mend), counted on the levels rebuilt from an empty build folder; top 1.08% (574, none from the ECO mend) after its all step, the last step counted so far on its rebuild; the keep, balance and mend steps, which add the mend's cells (55 and 95 logged by the last two), are not yet counted (about 1.4% with them if they are BUFx2, an estimate) | runs/hold_buffer_count.rst, `make check-hold-buffers` |
 | SLVT share | 25% of cells | 10.5% lane, 17.5% shared, 7.8% top | runs/top_balance.rst, `make checks` |
 | utilization after routing | plan 54% lane, 52% shared, within 3 points | 54.0% lane, 53.6% shared | runs/shared_closure.rst, `make check-utilization` |
 | flat timing, final netlists and parasitics | setup and hold met | setup +2.4 ps at SS (func), +9.9 ps (shift); hold +8.6 ps at FF (func), +10.9 ps (shift); cross-partition hold +20.7 ps | runs/top_balance.rst, `make checks` |
