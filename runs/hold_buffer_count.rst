@@ -71,8 +71,17 @@ design step (5_4_eco_1)  0.57%              301      301                   0
 all step (5_4_eco_2)     1.08%              574      574                   0
 =======================  =================  =======  ====================  ====================
 
+A second rebuild from an empty build folder, on a replaced build machine of the same kind (clean checkout of
+9c8dffb, whose RTL, constraints, flow, scripts and designs are those of e9d5cec, ``make -j2 gds-aec_lane gds-aec_shared
+abstract-aec_lane abstract-aec_shared`` at the pinned thread counts), repeated the partitions so far: the
+lane's final database again reads 2.21% (1,604 buffers, none from the ECO mend) and its ``signoff run
+--record -j 4`` passed again (SIGNOFF PASS, 27 passed) and wrote runs/signoff.csv unchanged, byte for byte;
+the shared partition's design step again reads 1.04% (1,132 buffers). On this machine the shared
+partition's route ended 3 hours after the start and its design step 90 minutes later; its two further ECO
+steps and the whole of the top's rebuild had not run when this record was written.
+
 Not yet counted: the keep, balance and mend steps and the final database, which are where the mend inserts
-its cells. The design and all steps took 95 and 90 minutes on this rebuild, and the three later steps had
+its cells. The top's design and all steps took 95 and 90 minutes on the first rebuild, and the three later steps had
 not ended when this record was written. The earlier figure of 1.07% (runs/top_balance.rst) was counted before the check saw the
 mend's cells; the balance and mend steps logged 55 and 95 of them (``ECO hold mend: 55 cells on 55
 endpoints``, ``95 cells on 79 endpoints``), and the keep step's count is not in the records. At 0.073 um2 a
