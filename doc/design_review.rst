@@ -173,9 +173,8 @@ the record of its figure, "failed" with the figure that misses, or "open" with w
        databases of the signed-off levels (runs/top_balance.rst)
      - passed for the partitions: every hold buffer, the ECO steps' mend cells included, is 2.21% of the cell
        area in the lane and 1.12% in the shared partition, against 10% (runs/hold_buffer_count.rst). Open for
-       the top: its rebuild has been counted up to its all step, 1.08% with no mend cell; the keep, balance and
-       mend steps, which add the mend's cells (55 and 95 logged by the last two, runs/top_balance.rst), are
-       not yet counted, about 1.4% with them by estimate. The lane's SRAM clock pins run 24.2 to 40.8 ps ahead of its registers
+       the top: not counted on its final database (signoff/pending, ``aec_top-hold-buffers``, which gives the
+       last count and the estimate). The lane's SRAM clock pins run 24.2 to 40.8 ps ahead of its registers
        (runs/partition_rebuild.rst).
    * - B4
      - At 0.145 um² a cell the first outlines were 58% and 54% full against the starting 54% and 52%, and the

@@ -80,9 +80,20 @@ the shared partition's design step again reads 1.04% (1,132 buffers). On this ma
 partition's route ended 3 hours after the start and its design step 90 minutes later; its two further ECO
 steps and the whole of the top's rebuild had not run when this record was written.
 
-Not yet counted: the keep, balance and mend steps and the final database, which are where the mend inserts
-its cells. The top's design and all steps took 95 and 90 minutes on the first rebuild, and the three later steps had
-not ended when this record was written. The earlier figure of 1.07% (runs/top_balance.rst) was counted before the check saw the
-mend's cells; the balance and mend steps logged 55 and 95 of them (``ECO hold mend: 55 cells on 55
-endpoints``, ``95 cells on 79 endpoints``), and the keep step's count is not in the records. At 0.073 um2 a
-cell, were they all BUFx2, the 150 would add about 0.3 points, about 1.4% in all: an estimate, not a count.
+The top on its final database
+=============================
+
+Not counted: the check has not been run on the outputs of the keep, balance and mend steps nor on the final
+database, which are where the mend inserts its cells, and the item stands open in signoff/pending
+(``aec_top-hold-buffers``). The earlier figure of 1.07% (runs/top_balance.rst) was counted before the check
+saw the mend's cells. The balance and mend steps of the signed-off build logged 55 and 95 mend cells (``ECO
+hold mend: 55 cells on 55 endpoints``, ``95 cells on 79 endpoints``); the keep step's count is not in the
+records. The mend inserts ``BUFx2_ASAP7_75t_R`` (``ECO_HOLD_MEND_CELL`` in flow/top.mk); at 0.073 um2 a cell,
+were the 150 all still BUFx2 on the final database, they would add about 0.3 points to the 1.08% of the all
+step, about 1.4% in all: an estimate, not a count.
+
+The count waits on the top's final database, and no build folder holds one: the signed-off build's was
+lost with its build machine, and from an empty build folder the shared partition takes about 7.5 hours on
+this build machine (route 3 hours, then four routed ECO steps, of which the first two took about 90 minutes each) and the top, built on
+its abstract, about 6.5 hours more (synthesis to route about 1 h 45 min, then five routed ECO steps of 15 to
+95 minutes and the final stage), longer than a working session of the build machine.

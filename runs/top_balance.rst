@@ -154,6 +154,10 @@ SLVT share                  10.5% lane, 17.5% shared, 7.8% top                  
 utilization                 54.0% lane, 53.6% shared                               plan        PASS
 ==========================  =====================================================  ==========  ======
 
+The hold-buffer figures of this table were counted before the check counted the ECO steps' mend cells
+(``hold_mend_cellN``); runs/hold_buffer_count.rst gives the corrected count of the partitions, and the top's
+stands open.
+
 The skew now runs from the lanes' own SRAMs, which their trees clock 30 ps ahead of their registers, to
 the moved capture registers, with 4.8 ps to spare.
 

@@ -15,6 +15,9 @@
   SoC's timing.
 - The hold-buffer check counts the routed ECO steps' hold mend cells (`hold_mend_cellN`) as well as
   `repair_timing -hold`'s (`holdN`), with a bad input of its own (tests/cases/checks_hold_mend_cells).
+- The top's hold-buffer share on its final database is open in signoff/pending (`aec_top-hold-buffers`):
+  the corrected check's last count of the top is 1.08% after its all step, before the steps that insert
+  the mend's cells; the README's targets table and summary, and review row B3, say that it is not counted.
 
 ## 1.0
 

@@ -14,10 +14,12 @@ notes and the design review table). **All three levels pass sign-off** (SIGNOFF 
 runs/signoff.csv by sign-off runs from a clean checkout of b8916c4, runs/top_balance.rst): the lane and the shared partition
 (runs/shared_closure.rst), and the top on them, built from its floorplan and through five routed ECO steps
 (runs/top_route_4.rst, runs/top_balance.rst): setup +9.9 ps at SS, hold +10.9 ps at FF, no router marker,
-no DRC or LVS fault. `signoff run --release` passes on every level (release 1.0, tag `v1.0`). Every own check passes on that build but
+no DRC or LVS fault. `signoff run --release` passes on every level (release 1.0, tag `v1.0`). Every own check run on that build passes but
 one: the top's own vectorless IR run (30.20 mV against 14.0 mV), since the keep step took the east mouth's
 supply via stacks out to clear a routing fault; a grid that feeds those rows instead is judged in
-runs/top_pdn_mouth.rst and needs the top built again from its floorplan. Figures in the table name the run
+runs/top_pdn_mouth.rst and needs the top built again from its floorplan. The hold-buffer check, which counts
+the ECO steps' mend cells, has not been run on the top's final database, so the top's hold-buffer share is
+open (below). Figures in the table name the run
 that made them; the top's picture is that build's.
 
 Each level runs at a pinned thread count (`CORES_aec_lane` 7, `CORES_aec_shared` 8, `CORES_aec_top` 8 in the
@@ -54,7 +56,7 @@ holds from the block's own `clk` pin (integration notes, Clock balance and Port 
 | partition tree latency | 280 ps within 15 ps | routed means 272.6 ps (lane), 291.1 ps (shared) | runs/partition_rebuild.rst, reports/6_final_insertion.rpt |
 | clock insertion, flat, derated | 595 ps | 569.0 ps (an input capture register of u_ingress) on the final netlists and parasitics | runs/top_balance.rst, `make checks` |
 | skew, flat | 100 ps | 95.2 ps (a lane SRAM at 473.8 ps to u_ingress's capture registers at 569.0 ps) | runs/top_balance.rst, `make checks` |
-| hold-buffer area, every hold buffer (`holdN` and the ECO steps' `hold_mend_cellN`) | under 10% of cell area | 2.21% lane (1,604 buffers, none from the ECO mend), 1.12% shared (1,220, none from the ECO mend), counted on the levels rebuilt from an empty build folder; top 1.08% (574, none from the ECO mend) after its all step, the last step counted so far on its rebuild; the keep, balance and mend steps, which add the mend's cells (55 and 95 logged by the last two), are not yet counted (about 1.4% with them if they are BUFx2, an estimate) | runs/hold_buffer_count.rst, `make check-hold-buffers` |
+| hold-buffer area, every hold buffer (`holdN` and the ECO steps' `hold_mend_cellN`) | under 10% of cell area | 2.21% lane (1,604 buffers, none from the ECO mend), 1.12% shared (1,220, none from the ECO mend), on their final databases; top **not counted** on its final database, open (signoff/pending, `aec_top-hold-buffers`) | runs/hold_buffer_count.rst, `make check-hold-buffers` |
 | SLVT share | 25% of cells | 10.5% lane, 17.5% shared, 7.8% top | runs/top_balance.rst, `make checks` |
 | utilization after routing | plan 54% lane, 52% shared, within 3 points | 54.0% lane, 53.6% shared | runs/shared_closure.rst, `make check-utilization` |
 | flat timing, final netlists and parasitics | setup and hold met | setup +2.4 ps at SS (func), +9.9 ps (shift); hold +8.6 ps at FF (func), +10.9 ps (shift); cross-partition hold +20.7 ps | runs/top_balance.rst, `make checks` |
@@ -98,7 +100,8 @@ Closed:
   partitions' registers' mean and clock the core inputs' capture registers later, so flat timing passes (setup
   +2.4 ps at SS, was -22.3 ps) and so does the flat skew (95.2 ps, was 108.1 ps) (runs/top_balance.rst).
 * `make signoff` from a clean checkout of b8916c4 at the pinned thread counts: every level SIGNOFF PASS, recorded,
-  and every own check but the top's IR run passes. Run with `-j3`, the top's sign-off started beside the
+  and every own check of that time but the top's IR run passed (the hold-buffer check among them did not
+  yet count the ECO steps' mend cells; open, below). Run with `-j3`, the top's sign-off started beside the
   partitions' and failed on its levels check alone; it passed when run again after them, and the target now
   orders them (b7c1222). The same target on a clean checkout of a0a705a, the keep
   step's build, recorded the same figures.
@@ -116,6 +119,13 @@ Open (each with its figure in signoff/pending):
   13.30 mV on the signed-off keep build and routes at global route without overflow, but has had no detailed
   route; it changes the PDN stage, so the top must be built again from its floorplan (runs/top_pdn_mouth.rst).
   Sign-off's ir run with the workload reads 0.90% and 1.02%.
+* The top's hold-buffer share on its final database is not counted. The check's last count of the top is
+  1.08% (574 buffers, none from the ECO mend) on the output of its all step; the keep, balance and mend steps
+  after it insert the mend's cells (the balance and mend steps logged 55 and 95, the keep step's count is not
+  in the records). Were every one a BUFx2, the share would be about 1.4%: an estimate, not a count. The
+  top's final database has not been rebuilt for the count: from an empty build folder the shared partition
+  takes about 7.5 hours on the build machine, and the top, which is built on it, about 6.5 hours more
+  (runs/hold_buffer_count.rst).
 * The global route's model of the strip's mouths, and the repair on the global routes that waits on it
   (`TOP_GRT_REPAIR`), stay open; the routed ECO's steps close the top without them.
 * The testbench allows `s_axis_tready` to rise up to 4 cycles late after a dropped packet, so it does not hold
