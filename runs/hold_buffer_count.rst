@@ -73,12 +73,18 @@ all step (5_4_eco_2)     1.08%              574      574                   0
 
 A second rebuild from an empty build folder, on a replaced build machine of the same kind (clean checkout of
 9c8dffb, whose RTL, constraints, flow, scripts and designs are those of e9d5cec, ``make -j2 gds-aec_lane gds-aec_shared
-abstract-aec_lane abstract-aec_shared`` at the pinned thread counts), repeated the partitions so far: the
+abstract-aec_lane abstract-aec_shared`` at the pinned thread counts), repeated both partitions: the
 lane's final database again reads 2.21% (1,604 buffers, none from the ECO mend) and its ``signoff run
 --record -j 4`` passed again (SIGNOFF PASS, 27 passed) and wrote runs/signoff.csv unchanged, byte for byte;
-the shared partition's design step again reads 1.04% (1,132 buffers). On this machine the shared
-partition's route ended 3 hours after the start and its design step 90 minutes later; its two further ECO
-steps and the whole of the top's rebuild had not run when this record was written.
+and the shared partition's steps read the recorded shares again: 1.04% after the design step (1,132
+buffers), 1.10% after the setup step (1,192), 1.11% after the all step (1,207) and 1.12% on the keep step's
+output and the final database (1,220), none from the ECO mend. Its ``signoff run --record -j 4`` passed again
+(SIGNOFF PASS aec_shared, 27 passed) and left runs/signoff.csv unchanged, byte for byte. On this machine the
+shared partition took 8 h 53 min of run time from the empty folder to its abstract: route 3 h 00 min, design
+step 1 h 31 min, setup step 1 h 46 min, all step 1 h 33 min, keep step 51 min, final stage, GDS and
+abstract 12 min (the all step ran twice, the first run ending with a working session). The top's rebuild on
+these partitions (``make final-aec_top``) ran from synthesis through global route in 53 minutes; its detailed
+route was at its eighth of 20 iterations after 71 minutes when this record was written.
 
 The top on its final database
 =============================
@@ -93,7 +99,7 @@ were the 150 all still BUFx2 on the final database, they would add about 0.3 poi
 step, about 1.4% in all: an estimate, not a count.
 
 The count waits on the top's final database, and no build folder holds one: the signed-off build's was
-lost with its build machine, and from an empty build folder the shared partition takes about 7.5 hours on
-this build machine (route 3 hours, then four routed ECO steps, of which the first two took about 90 minutes each) and the top, built on
-its abstract, about 6.5 hours more (synthesis to route about 1 h 45 min, then five routed ECO steps of 15 to
-95 minutes and the final stage), longer than a working session of the build machine.
+lost with its build machine, and from an empty build folder the shared partition takes about 9 hours on
+this build machine (above) and the top, built on its abstract, about 6.5 hours more (synthesis to route
+about 1 h 45 min, then five routed ECO steps of 15 to 95 minutes and the final stage), longer than a working
+session of the build machine.

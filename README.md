@@ -124,7 +124,7 @@ Open (each with its figure in signoff/pending):
   after it insert the mend's cells (the balance and mend steps logged 55 and 95, the keep step's count is not
   in the records). Were every one a BUFx2, the share would be about 1.4%: an estimate, not a count. The
   top's final database has not been rebuilt for the count: from an empty build folder the shared partition
-  takes about 7.5 hours on the build machine, and the top, which is built on it, about 6.5 hours more
+  takes about 9 hours on the build machine, and the top, which is built on it, about 6.5 hours more
   (runs/hold_buffer_count.rst).
 * The global route's model of the strip's mouths, and the repair on the global routes that waits on it
   (`TOP_GRT_REPAIR`), stay open; the routed ECO's steps close the top without them.
